@@ -7,7 +7,7 @@ SCAN_SIM_DIR := build/scan/sim
 PDK_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 .PHONY: scan-place chain-map check-chains check-chain-map check-chains-fails scan-sim scan-sim-fails \
-	scan-final
+	scan-final scan-capture scan-capture-sim scan-capture-fails
 
 # Restart at global placement when the stitching changes
 $(FLOW_STAMPS)/stitch: flow/scan_stitch.tcl
@@ -87,3 +87,65 @@ scan-sim-fails:
 scan-final:
 	$(MAKE) --no-print-directory check-chains scan-sim SCAN_NETLIST=$(FLOW_WORK)/final/courser_chip.v \
 		SCAN_SIM_DIR=build/scan/final_sim
+
+# Capture two-pulse patterns in a reference and a netlist under test
+# The placed netlist is the reference, since equivalence was proved on its logic, and the routed
+# one adds only trees, buffers, diodes and fill. Both simulations run side by side with
+# CAPTURE_THREADS each, and the comparison matches their flops by name through each netlist's own
+# traced chains.
+CAPTURE_REF = $(dir $(PLACED_DEF))courser_chip.v
+CAPTURE_DUT = $(FLOW_WORK)/final/courser_chip.v
+CAPTURE_DIR = build/scan/capture
+CAPTURE_PATTERNS = 100
+CAPTURE_SEED = 1
+CAPTURE_THREADS = 4
+
+scan-capture:
+	@mkdir -p $(CAPTURE_DIR)
+	rm -f $(CAPTURE_DIR)/compare.log
+	$(MAKE) --no-print-directory scan-capture-sim CAPTURE_NETLIST=$(CAPTURE_REF) CAPTURE_SIDE=ref \
+		THREADS=$(CAPTURE_THREADS) & ref=$$!; \
+	$(MAKE) --no-print-directory scan-capture-sim CAPTURE_NETLIST=$(CAPTURE_DUT) CAPTURE_SIDE=dut \
+		THREADS=$(CAPTURE_THREADS) & dut=$$!; \
+	wait $$ref; ref_status=$$?; wait $$dut; dut_status=$$?; \
+	test $$ref_status = 0 && test $$dut_status = 0
+	python3 tb/scan/compare_capture.py --patterns $(CAPTURE_PATTERNS) \
+		--ref $(CAPTURE_DIR)/ref/chains.csv $(CAPTURE_DIR)/ref/capture.txt \
+		--dut $(CAPTURE_DIR)/dut/chains.csv $(CAPTURE_DIR)/dut/capture.txt \
+		2>&1 | tee $(CAPTURE_DIR)/compare.log
+	grep -q '^CAPTURE PASS' $(CAPTURE_DIR)/compare.log
+
+# Simulate the capture of one netlist
+scan-capture-sim:
+	@mkdir -p $(CAPTURE_DIR)/$(CAPTURE_SIDE)
+	rm -f $(CAPTURE_DIR)/$(CAPTURE_SIDE)/chains.csv $(CAPTURE_DIR)/$(CAPTURE_SIDE)/capture.txt
+	-python3 scripts/check_chains.py --write $(CAPTURE_DIR)/$(CAPTURE_SIDE)/chains.csv \
+		$(CAPTURE_NETLIST) > $(CAPTURE_DIR)/$(CAPTURE_SIDE)/trace.log 2>&1
+	printf '%s\n' $(PDK_CELLS)/sg13g2_udp.v $(PDK_CELLS)/sg13g2_stdcell.v \
+		$(wildcard tb/models/RM_*.sv tb/models/sg13g2_IOPad*.sv) $(CAPTURE_NETLIST) tb/scan/capture_tb.sv \
+		> $(CAPTURE_DIR)/$(CAPTURE_SIDE)/files.f
+	chains=$$(python3 tb/scan/chain_args.py $(CAPTURE_DIR)/$(CAPTURE_SIDE)/chains.csv) || exit 1; \
+	periods=$$(tclsh tb/scan/clock_periods.tcl constraints/clocks.sdc) || exit 1; \
+	{ $(call sim_gate_run,$(CAPTURE_DIR)/$(CAPTURE_SIDE)/files.f,capture_tb) $$chains $$periods \
+		+patterns=$(CAPTURE_PATTERNS) +seed=$(CAPTURE_SEED) +side=$(CAPTURE_SIDE) \
+		+dump=$(CAPTURE_DIR)/$(CAPTURE_SIDE)/capture.txt; \
+		echo $$? > $(CAPTURE_DIR)/$(CAPTURE_SIDE)/status; } \
+		2>&1 | tee $(CAPTURE_DIR)/$(CAPTURE_SIDE)/sim.log | grep -v ': warning: '; \
+	test "$$(cat $(CAPTURE_DIR)/$(CAPTURE_SIDE)/status)" = 0 && \
+		grep -q '^scan_capture: .* patterns written' $(CAPTURE_DIR)/$(CAPTURE_SIDE)/sim.log
+
+# Show the comparison failing on a routed netlist with one gate of the clk logic changed
+# A nand2 in front of a clk flop becomes a nor2, which has the same pins, so the copy still
+# compiles and shifts, and only the capture can tell.
+scan-capture-fails:
+	@mkdir -p build/scan/capture/cases
+	python3 scripts/check_chains.py --write build/scan/capture/cases/chains.csv $(CAPTURE_DUT) \
+		> build/scan/capture/cases/intact.log 2>&1 || { tail -12 build/scan/capture/cases/intact.log; false; }
+	python3 tests/scan/swap_cell.py build/scan/capture/cases/chains.csv $(CAPTURE_DUT) \
+		build/scan/capture/cases/swapped_gate.v
+	if $(MAKE) --no-print-directory scan-capture CAPTURE_DUT=build/scan/capture/cases/swapped_gate.v \
+		CAPTURE_DIR=build/scan/capture/cases/run > build/scan/capture/cases/capture.log 2>&1; then \
+		echo "scan-capture-fails: a netlist with a changed gate passed" >&2; false; fi
+	grep -E '^scan_capture: (PASS|FAIL)|^CAPTURE' build/scan/capture/cases/capture.log
+	grep -q '^scan_capture: FAIL mismatches' build/scan/capture/cases/capture.log
+	grep -q '^CAPTURE FAIL' build/scan/capture/cases/capture.log
