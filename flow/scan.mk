@@ -96,7 +96,7 @@ scan-final:
 CAPTURE_REF = $(dir $(PLACED_DEF))courser_chip.v
 CAPTURE_DUT = $(FLOW_WORK)/final/courser_chip.v
 CAPTURE_DIR = build/scan/capture
-CAPTURE_PATTERNS = 100
+CAPTURE_PATTERNS = 300
 CAPTURE_SEED = 1
 CAPTURE_THREADS = 4
 
