@@ -183,12 +183,87 @@ copy of the netlist. The first of those flops then takes its bit in the same cyc
 before it, and the simulation fails::
 
     scan_sim: chain 2: 1180 flops, 1 lockup latches, first bit out after 1179 shifts, 133 of 257 bits wrong
-    ERROR: tb/scan/scan_tb.sv:116: SCAN FAIL: 1 checks failed
+    ERROR: tb/scan/scan_tb.sv:77: SCAN FAIL: 1 checks failed
 
 The routed netlists pass the chain check and the simulation as well (``make scan-final``), the
 latest with 9,436 flops, clock trees of inverters and 234 delay cells from hold repair. The chain
 check counts only ``sg13g2_dll*`` and ``sg13g2_dlh*`` cells as latches, since the delay cells
 (``sg13g2_dlygate*``) share the prefix.
+
+Capture simulation
+------------------
+
+``make scan-capture`` runs the tester's capture sequence in the simulator on two netlists. The
+placed netlist is the reference, because the equivalence check proved its logic equal to the RTL,
+and the routed netlist is the netlist under test, since it adds only clock trees, hold and repair
+buffers, antenna diodes and fill. You can name other netlists with ``CAPTURE_REF`` and
+``CAPTURE_DUT``. Each pattern is shifted in at 25 MHz with ``test_mode`` and ``scan_en`` at 1.
+Then ``scan_en`` falls, and 200 ns later one domain's clock gives two pulses at its period in the
+``capture`` mode of the constraints (8.474 ns for ``clk``, 25 ns for ``smp_clk`` and 100 ns for
+``tck``) while the other clocks stay low. ``scan_en`` rises again and the result is shifted out
+while the next pattern shifts in. ``rst_n``, ``smp_rst_n`` and ``trst_n`` stay high throughout,
+and ``smp_data``, ``smp_tag``, ``tms`` and ``tdi`` take new random values for each capture.
+
+The domains take turns, with ``CAPTURE_PATTERNS`` patterns each (300) from the seed
+``CAPTURE_SEED`` (1). The two simulations run side by side with ``CAPTURE_THREADS`` threads each
+(4). The SRAM models start unknown and the random shift reads and writes them, so the testbench
+fills every word and read register with random values once the first pattern is loaded. This
+stands for a memory that the tester wrote before the patterns.
+
+The chains of each netlist are traced with ``scripts/check_chains.py``, and the comparison matches
+the flops by name. It fails on any of these:
+
+* a pattern missing from either simulation, or flops that differ in name or clock
+* a flop that was loaded with different values in the two netlists
+* an unknown captured bit in either netlist
+* a flop of a domain that got no pulse and still changed, in either netlist
+* a domain whose captures change less than 2% of its flops on average, or leave more than 10% of
+  its patterns unchanged
+* a captured bit or an output after capture (``rpt_clk``, ``rpt_valid``, ``rpt_data``, ``tdo``)
+  that differs between the two netlists
+
+The lockup latches are no positions of the chains, so they are not compared. The routed netlist
+of the last run matches the placed one in every captured bit::
+
+    scan_capture: ref: pattern 900 of 900, flops changed per capture of clk 2416, smp_clk 20, tck 5, 0 unknown so far
+    scan_capture: PASS held: 0 flops of unpulsed domains changed in the netlist under test
+    scan_capture: PASS mismatches: 0 captured bits differ between the netlists
+    CAPTURE PASS: 900 patterns, 9436 flops each, 707985 captured changes, no mismatch
+
+=========== ===== ======== ============ ======= ======= ========= ========== =======
+Domain      Flops Patterns Mean changed Fewest  Most    Patterns  Mismatches Unknown
+                           per pattern  changed changed unchanged            bits
+=========== ===== ======== ============ ======= ======= ========= ========== =======
+``clk``     9,185 300      2,328.1      2,012   2,714   0         0          0
+``smp_clk`` 202   300      24.1         14      45      0         0          0
+``tck``     49    300      7.8          0       28      2         0          0
+=========== ===== ======== ============ ======= ======= ========= ========== =======
+
+The run took 66 s, of which the comparison took about 8 s. A second run with seed 2 passed as
+well, with means of 2,328, 24.5 and 7.5 flops. No flop of an unpulsed domain changed in either
+run, which also confirms that each position read at the unload is the flop loaded there.
+
+``make scan-capture-fails`` turns the ``sg13g2_nand2_1`` in front of the lane 0 flop
+``last_re_carry[30]`` into a ``sg13g2_nor2_1``, which has the same pins, in a copy of the routed
+netlist. The copy still shifts, and only its capture differs::
+
+    swap_cell: _093613_ in front of u_core.g_lane[0].u_lane.last_re_carry[30]$_DFF_P_ is now a sg13g2_nor2_1
+    scan_capture: FAIL mismatches: 121 captured bits differ between the netlists pattern 0 (clk) u_core.g_lane[0].u_lane.last_re_carry[30]$_DFF_P_ reference 1, under test 0; ...
+    CAPTURE FAIL: 1 checks failed, 121 mismatches
+
+Of the 121 bits, 79 are at that flop and 42 at the lane's ``new_re`` flops, which the wrong
+launch reaches by the second pulse. That run took 83 s.
+
+The capture simulation leaves these unchecked:
+
+* The cell models run without their timing, so the two pulses show the order of the sequence and
+  the logic, not the at-speed paths. The setup and hold of the launch and capture pair are covered
+  by sign-off timing in the ``capture`` mode.
+* The patterns are random, not generated for faults, so no fault coverage is given, and a fault
+  that both netlists share is not found.
+* The SRAMs are the project's behavioural models, preset to known data, so the unknown read data
+  of an unwritten memory on silicon is not modelled.
+* Every capture pulses one domain, and the resets are never pulsed between patterns.
 
 Not run or not checked
 ----------------------
