@@ -104,12 +104,13 @@ ci:
 	$(MAKE) --no-print-directory scan-sim
 
 # Full sign-off from a clean checkout, through the GDS
-# The project's own checks of the final layout follow: the chains and their shift, the four-state
-# simulation after reset, and the drop in the scan-shift and BIST workloads. A failure of the
-# sign-off still lets them run.
+# The project's own checks of the final layout follow: the chains and their shift, the two-pulse
+# capture against the placed netlist, the four-state simulation after reset, and the drop in the
+# scan-shift and BIST workloads. A failure of the sign-off still lets them run.
 signoff: $(NETLIST) gds
 	-$(SIGNOFF) run $(CONFIG) --out build/signoff/courser_chip
 	$(MAKE) --no-print-directory scan-final
+	$(MAKE) --no-print-directory scan-capture
 	$(MAKE) --no-print-directory xsim-final
 	$(MAKE) --no-print-directory drop
 	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \

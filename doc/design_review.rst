@@ -126,7 +126,10 @@ has not been run.
        its functional period, one to launch and one to capture, one domain at a time (see the
        tester sequence in the plan). Capture timing is the functional timing with ``test_mode``
        at 1 and ``scan_en`` at 0.
-     - Sign-off timing in ``capture``. Scan simulation of the two-pulse sequence: *not run yet*.
+     - Sign-off timing in ``capture``. ``make scan-capture`` runs the tester sequence on the
+       routed netlist, 300 random patterns for each clock domain, and matches every captured
+       flop against the placed netlist, whose logic the equivalence check proved. The cell models
+       run without timing, so the run shows the sequence and the logic, not the path delays.
    * - S5
      - With ``trst_n`` through a two-flop synchronizer the TAP ignores the first two TCK edges
        after release, so a tester that relies on TRST alone stops in Run-Test/Idle.
