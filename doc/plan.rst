@@ -225,8 +225,10 @@ Test
 Every flip-flop becomes a scan flop in one of eight chains, stitched by location after the first
 global placement and balanced to within one flop. A lockup latch (``sg13g2_dllrq_1``) sits
 wherever a chain passes from one clock domain to another, and no chain ends on a synchronizer's
-first stage. Clock gates use ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable. The scan ports
-stand in the RTL with ``scan_out`` tied low, and are wired by the stitching.
+first stage. The design gates no clock. The ``clock_gate`` wrapper (``sg13g2_slgcp_1``, with
+``scan_en`` on its test enable) is written but not instantiated, so every flop is clocked in every
+cycle, in shift as in functional mode. The scan ports stand in the RTL with ``scan_out`` tied
+low, and are wired by the stitching.
 
 The tester applies scan patterns as follows, one clock domain at a time for capture:
 
