@@ -93,40 +93,69 @@ seal ring that a run-time copy of the kit's ``sealring.py`` draws for the die of
 with ``-rd no_activ``, which takes 4 minutes. Its Activ and GatPoly step is left out because it
 had not ended after half an hour on a die of this size. ``flow/fill_activ.py`` fills those two
 layers instead, in about 10 seconds. It keeps 1.5 um clear of the outline of every cell that
-has devices or wells, so that no device layer is read, and places the kit's fill shapes on
-fixed rasters in the rest of the area inside the seal ring:
+has devices or wells, so that no device layer is read, and of the seal ring's own device layers,
+and fills the rest of the area inside the seal ring on a fixed raster of 5 um:
 
-========== ================= ========= ==================================
-Layer      Shape (um)        Gap (um)  Added in the trial (mm2)
-========== ================= ========= ==================================
-Activ      3.4 x 3.4         1.6       0.666
-GatPoly    5.0 x 1.4         1.1       0.689
-========== ================= ========= ==================================
+============================ ================= ========= ===================================
+Shape                        Size (um)         Gap (um)  Added on the delivered GDS (mm2)
+============================ ================= ========= ===================================
+Activ square                 3.4 x 3.4         1.6       0.809
+GatPoly bars on each square  two of 4.1 x 1.1  0.9       0.631
+GatPoly bar where no square  5.0 x 1.4         1.1       0.015
+fits
+============================ ================= ========= ===================================
 
-As in the kit's own filler, the GatPoly bars may cross the Activ squares, since the fill rules
-hold each fill layer only to the drawn layers.
+The bars of a square reach 0.35 um beyond two of its sides and stand 0.15 um inside the other
+two. A GatPoly fill bar that ends on an Activ fill square needs an end cap of 0.18 um (GFil.j),
+and the first GDS broke that rule 9,616 times, because the bars lay on a raster of their own.
 
 The kit's metal raster keeps 1.5 um between its squares, which left four 800 um windows on
 Metal2 and three on Metal5 below the 25% that the density rules ask, all over the SRAM
-columns and the lane channels. ``flow/fill_gaps.py`` then fills the gaps on Metal2 to Metal5
+columns and the lane channels. ``flow/fill_gaps.py`` then fills the gaps on Metal3 to Metal5
 with 1 um squares 0.42 um apart, keeping clear of the pads and, below Metal5, of the SRAMs,
-whose bit cells the kit's GDS leaves out. It takes about 5 minutes. In the trial it took the
-windows from 21.5% to 25.0% on Metal2 and from 22.8% to 30.3% on Metal5. The kit's density
-check on the trial GDS, before this step, read:
+whose bit cells the kit's GDS leaves out. On the first GDS, two Metal2 windows over the eastern
+SRAMs still read 24.3% and 23.3% (M2Fil.h), so Metal2 is filled afresh. The kit's Metal2 fill is
+taken out, and the gaps get squares of 2.0 um, then 1.4 um, then 1.0 um, 0.42 um apart. These
+sizes were chosen on a copy of the two windows, filled with Metal2 alone, where a probe that
+counts drawn and fill Metal2 (about 1.5 points above the kit's check) read:
 
-========== ============ ============
-Layer      Global (%)   Limits (%)
-========== ============ ============
-Activ      41.78        35 to 55
-GatPoly    19.58        15 or more
-Metal1     43.17        35 to 60
-Metal2     36.46        35 to 60
-Metal3     45.21        35 to 60
-Metal4     45.74        35 to 60
-Metal5     44.08        35 to 60
-TopMetal1  49.21        25 to 70
-TopMetal2  42.20        25 to 70
-========== ============ ============
+========================= ============== ==============
+Square sizes (um)         Window at y =  Window at y =
+                          400 um (%)     800 um (%)
+========================= ============== ==============
+Kit fill, then 1.0        25.8           24.9
+4.5, 2.0, 1.0             28.2           27.1
+4.5, 3.0, 2.0, 1.5, 1.0   28.3           27.1
+3.0, 1.5, 1.0             29.3           28.4
+2.5, 1.0                  29.1           28.4
+2.0, 1.5, 1.0             29.2           28.5
+2.0, 1.0                  29.4           28.7
+1.5, 1.0                  28.6           27.7
+2.0, 1.4, 1.0             29.9           29.3
+========================= ============== ==============
+
+Squares of 1.4 um fill gaps too narrow for squares of 2.0 um. The step
+takes about 10 minutes. The kit's density check, run by hand on a GDS that the fill scripts of
+commit 2face14 made from the routed layout of commit ee9e813, found no window outside its limits
+and these global figures, against those of sign-off 4e4adb1:
+
+========== ============ ============ ============
+Layer      Sign-off     Commit       Limits (%)
+           4e4adb1 (%)  2face14 (%)
+========== ============ ============ ============
+Activ      42.09        42.10        35 to 55
+GatPoly    20.59        17.88        15 or more
+Metal1     43.64        43.66        35 to 60
+Metal2     38.60        36.32        35 to 60
+Metal3     47.32        48.05        35 to 60
+Metal4     48.46        49.41        35 to 60
+Metal5     47.82        48.82        35 to 60
+TopMetal1  49.29        49.29        25 to 70
+TopMetal2  42.32        42.32        25 to 70
+========== ============ ============ ============
+
+Metal2 lost 2.3 points globally, since the new fill covers less area in all than the kit's fill
+with its 3.5 um squares did. It stays 1.3 points above its minimum.
 
 ``flow/finish_gds.py`` last copies any pin shape
 of the top cell that the drawn metal does not cover onto it. The stream maps every pin to both
