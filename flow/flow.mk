@@ -123,7 +123,7 @@ placed-report:
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) taskset -c $(FLOW_CPUS) \
 		$(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit flow/congestion.tcl \
 		> $(FLOW_REPORTS)/placed_congestion.log 2>&1 || { tail -20 $(FLOW_REPORTS)/placed_congestion.log; false; }
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW_REPORTS)/placed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW_REPORTS)/placed.png PICTURE_VIEW=placed QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl > $(FLOW_REPORTS)/placed_picture.log 2>&1 \
 		|| { tail -20 $(FLOW_REPORTS)/placed_picture.log; false; }
 include flow/route.mk

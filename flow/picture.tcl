@@ -1,6 +1,6 @@
-# Courser-CSD layout picture
+# Courser-CSD layout pictures
 
-# Read the placed DEF with every view it names
+# Read the DEF with every view it names
 set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 foreach lef [list $platform_lef/sg13g2_tech.lef $platform_lef/sg13g2_stdcell.lef \
@@ -10,16 +10,22 @@ foreach lef [list $platform_lef/sg13g2_tech.lef $platform_lef/sg13g2_stdcell.lef
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-
-# Draw the cell density and the estimated congestion without the grid
-# Coarse bins keep the picture small.
-gui::set_heatmap Placement GridX 20
-gui::set_heatmap Placement GridY 20
-gui::set_heatmap RUDY GridX 20
-gui::set_heatmap RUDY GridY 20
 set hide_grid [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
-save_image -width 640 {*}$hide_grid \
-  -display_option [list "Heat Maps/Placement Density" true] $::env(PICTURE_PNG)
-save_image -width 640 {*}$hide_grid \
-  -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true] \
-  [file rootname $::env(PICTURE_PNG)]_congestion.png
+
+# Draw the signal wires of a routed layout over the cells, or the cell density and estimated
+# congestion of a placed one
+# Coarse bins keep the heat maps small.
+if {$::env(PICTURE_VIEW) eq "routed"} {
+  save_image -width 600 {*}$hide_grid $::env(PICTURE_PNG)
+} else {
+  gui::set_heatmap Placement GridX 20
+  gui::set_heatmap Placement GridY 20
+  gui::set_heatmap RUDY GridX 20
+  gui::set_heatmap RUDY GridY 20
+  save_image -width 640 {*}$hide_grid \
+    -display_option [list "Heat Maps/Placement Density" true] $::env(PICTURE_PNG)
+  save_image -width 640 {*}$hide_grid \
+    -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true] \
+    [file rootname $::env(PICTURE_PNG)]_congestion.png
+}
+puts "picture: wrote $::env(PICTURE_PNG)"

@@ -122,7 +122,7 @@ gds: route $(FINAL_DIR)/courser_chip.gds
 
 # Draw the routed layout for the documents
 route-picture: $(FINAL_DIR)/courser_chip.def
-	PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/doc/layout_routed.png QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -exit flow/route_picture.tcl > $(FINAL_DIR)/route_picture.log 2>&1 \
+	PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/doc/layout_routed.png PICTURE_VIEW=routed QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/route_picture.log 2>&1 \
 		|| { tail -20 $(FINAL_DIR)/route_picture.log; false; }
 	@tail -1 $(FINAL_DIR)/route_picture.log
