@@ -15,7 +15,7 @@ SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/courser_chip.v
 PLACED_NETLIST ?= build/flow/placed/courser_chip.v
 
-.PHONY: all synth synth-lanes4 synth-units equiv early early-placed model-test bench ci signoff clean
+.PHONY: all synth synth-lanes4 synth-units equiv early early-placed model-test bench ci signoff own-checks clean
 .DELETE_ON_ERROR:
 
 all: synth
@@ -104,18 +104,30 @@ ci:
 	$(MAKE) --no-print-directory scan-sim
 
 # Full sign-off from a clean checkout, through the GDS
-# The project's own checks of the final layout follow: the chains and their shift, the two-pulse
-# capture against the placed netlist, the four-state simulation after reset, and the drop in the
-# scan-shift and BIST workloads. A failure of the sign-off still lets them run.
+# The project's own checks of the final layout follow, each run even when one before it fails:
+# utilization and floorplan rules, the chains and their shift, the two-pulse capture against the
+# placed netlist, the four-state simulation after reset, the drop in the scan-shift and BIST
+# workloads, and the clock arrivals. The target fails if the sign-off or any of them does.
+SIGNOFF_OWN_CHECKS := check-floorplan scan-final scan-capture xsim-final drop clock-check
+
 signoff: $(NETLIST) gds
 	-$(SIGNOFF) run $(CONFIG) --out build/signoff/courser_chip
-	$(MAKE) --no-print-directory scan-final
-	$(MAKE) --no-print-directory scan-capture
-	$(MAKE) --no-print-directory xsim-final
-	$(MAKE) --no-print-directory drop
-	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
-		build/signoff/courser_chip/report.json \
-		|| { echo "signoff: the sign-off did not pass, see build/signoff/courser_chip" >&2; false; }
+	@failed=""; \
+	$(MAKE) --no-print-directory own-checks || failed=" own-checks"; \
+	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+		build/signoff/courser_chip/report.json || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "signoff: the sign-off and every own check passed"
+
+# Run the own checks of the final layout, after the sign-off has written its parasitics
+own-checks:
+	@failed=""; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+		echo "own-checks: $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed" >&2; exit 1; fi; \
+	echo "own-checks: every check passed"
 
 # Remove every build result; the build folder itself may be a link, so it stays
 clean:

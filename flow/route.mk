@@ -17,7 +17,7 @@ ROUTE_MAKE = taskset -c $(ROUTE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOM
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(ROUTE_THREADS)
 
-.PHONY: cts grt route gds route-picture
+.PHONY: cts grt route gds route-picture clock-check
 
 # Hash one section of the settings
 # A stage restarts when its own section of flow/config.mk changes, not on every edit of the file.
@@ -126,3 +126,22 @@ route-picture: $(FINAL_DIR)/courser_chip.def
 		openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/route_picture.log 2>&1 \
 		|| { tail -20 $(FINAL_DIR)/route_picture.log; false; }
 	@tail -1 $(FINAL_DIR)/route_picture.log
+
+# Check the clock arrivals of the routed chip on the sign-off's slow-corner parasitics
+# The plan's window for the SRAMs' lead is checked, and insertion delay and skew are reported.
+CLOCK_CHECK_DIR = build/clock_check
+CLOCK_SPEF = build/signoff/courser_chip/parasitics/slow_1p08V_125C.spef
+SRAM_LEAD_MIN = 0.3
+SRAM_LEAD_MAX = 0.5
+
+clock-check:
+	@mkdir -p $(CLOCK_CHECK_DIR)
+	@test -f $(CLOCK_SPEF) || { echo "clock-check: $(CLOCK_SPEF) is missing, run the sign-off first" >&2; false; }
+	CLOCK_LEFS="$(HANDOFF_LEFS)" CLOCK_DEF=$(FINAL_DIR)/courser_chip.def \
+		CLOCK_LIBS="$(HANDOFF_LIBS_slow_1p08V_125C)" CLOCK_SPEF=$(CLOCK_SPEF) \
+		SIGNOFF_MODE=func CLOCK_SDC=constraints/courser_chip.sdc CLOCK_REPORT=$(CLOCK_CHECK_DIR)/arrivals.rpt \
+		SRAM_LEAD_MIN=$(SRAM_LEAD_MIN) SRAM_LEAD_MAX=$(SRAM_LEAD_MAX) \
+		taskset -c $(HANDOFF_CPUS) openroad -no_init -threads $(HANDOFF_THREADS) -exit \
+		flow/clock_check.tcl > $(CLOCK_CHECK_DIR)/check.log 2>&1; status=$$?; \
+	grep -E '^(clock_check|CLOCK|Error)' $(CLOCK_CHECK_DIR)/check.log; \
+	test $$status = 0 && grep -q '^CLOCK PASS' $(CLOCK_CHECK_DIR)/check.log
