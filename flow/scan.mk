@@ -62,7 +62,7 @@ scan-sim:
 	-python3 scripts/check_chains.py --write $(SCAN_SIM_DIR)/chains.csv $(SCAN_NETLIST) \
 		> $(SCAN_SIM_DIR)/trace.log 2>&1
 	printf '%s\n' $(PDK_CELLS)/sg13g2_udp.v $(PDK_CELLS)/sg13g2_stdcell.v \
-		$(wildcard tb/models/RM_*.sv tb/models/sg13g2_IOPad*.sv) $(SCAN_NETLIST) tb/scan/scan_tb.sv \
+		$(wildcard tb/models/RM_*.sv tb/models/sram_model.sv tb/models/sg13g2_IOPad*.sv) $(SCAN_NETLIST) tb/scan/scan_tb.sv \
 		> $(SCAN_SIM_DIR)/files.f
 	plusargs=$$(python3 tb/scan/chain_args.py $(SCAN_SIM_DIR)/chains.csv) || exit 1; \
 	{ $(call sim_gate_run,$(SCAN_SIM_DIR)/files.f,scan_tb) $$plusargs; echo $$? > $(SCAN_SIM_DIR)/status; } \
@@ -122,7 +122,7 @@ scan-capture-sim:
 	-python3 scripts/check_chains.py --write $(CAPTURE_DIR)/$(CAPTURE_SIDE)/chains.csv \
 		$(CAPTURE_NETLIST) > $(CAPTURE_DIR)/$(CAPTURE_SIDE)/trace.log 2>&1
 	printf '%s\n' $(PDK_CELLS)/sg13g2_udp.v $(PDK_CELLS)/sg13g2_stdcell.v \
-		$(wildcard tb/models/RM_*.sv tb/models/sg13g2_IOPad*.sv) $(CAPTURE_NETLIST) tb/scan/capture_tb.sv \
+		$(wildcard tb/models/RM_*.sv tb/models/sram_model.sv tb/models/sg13g2_IOPad*.sv) $(CAPTURE_NETLIST) tb/scan/capture_tb.sv \
 		> $(CAPTURE_DIR)/$(CAPTURE_SIDE)/files.f
 	chains=$$(python3 tb/scan/chain_args.py $(CAPTURE_DIR)/$(CAPTURE_SIDE)/chains.csv) || exit 1; \
 	periods=$$(tclsh tb/scan/clock_periods.tcl constraints/clocks.sdc) || exit 1; \

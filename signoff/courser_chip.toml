@@ -18,15 +18,15 @@ gds = "$final_dir/courser_chip.gds"
 # SRAM macros of the kit, with the project's simulation models
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv", "tb/models/sram_model.sv", "tb/models/sram_pins.svh"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv", "tb/models/sram_model.sv", "tb/models/sram_pins.svh"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv", "tb/models/sram_model.sv", "tb/models/sram_pins.svh"]
 
 # The layout's LEF views: the kit's technology and cells from the layout flow's platform, with the
 # I/O cells, whose fillers and corners stand in the pad ring, and the bond pads over them

@@ -27,7 +27,7 @@ xsim:
 
 # Run on the routed netlist with the kit's cell models
 xsim_netlist_files = printf '%s\n' $(XSIM_CELLS)/sg13g2_udp.v $(XSIM_CELLS)/sg13g2_stdcell.v \
-	$(wildcard tb/models/RM_*.sv tb/models/sg13g2_IOPad*.sv) $(1) $(XSIM_BENCH) > $(2)/files.f
+	$(wildcard tb/models/RM_*.sv tb/models/sram_model.sv tb/models/sg13g2_IOPad*.sv) $(1) $(XSIM_BENCH) > $(2)/files.f
 
 xsim-final:
 	@mkdir -p $(XSIM_DIR)/final
