@@ -18,6 +18,17 @@ xsim_run = rm -f $(1)/status; { $(call sim_gate_run,$(1)/files.f,xsim_tb) +seed=
 	| tee $(1)/xsim.log | grep -v ': warning: '; \
 	test "$$(cat $(1)/status)" = 0 && grep -q '^XSIM PASS' $(1)/xsim.log
 
+# Show a run that must fail, and why it failed
+# $(1) is the run's folder and $(2) what it leaves out. The run must fail on rpt_clk.
+define xsim_expect_fail
+if ( $(call xsim_run,$(1)) ) > $(1)/run.log 2>&1; then \
+	echo "$@: $(2) passed" >&2; false; fi
+grep -m 3 '^xsim: ERROR' $(1)/xsim.log
+grep -E '^xsim: [0-9]+ pin checks|^XSIM' $(1)/xsim.log
+grep -q '^XSIM FAIL' $(1)/xsim.log
+grep -q 'rpt_clk=x' $(1)/xsim.log
+endef
+
 # Run on the RTL with the SRAM, pad and cell models
 xsim:
 	@mkdir -p $(XSIM_DIR)/rtl
@@ -41,12 +52,7 @@ xsim-fails:
 	python3 tb/xsim/drop_reset.py rtl rtl/report_framer.sv rpt_clk $(XSIM_DIR)/fails/report_framer.sv
 	printf '%s\n' $(patsubst rtl/report_framer.sv,$(XSIM_DIR)/fails/report_framer.sv,$(RTL)) \
 		$(wildcard tb/models/*.sv) $(filter-out rtl/courser_pkg.sv,$(XSIM_BENCH)) > $(XSIM_DIR)/fails/files.f
-	if ( $(call xsim_run,$(XSIM_DIR)/fails) ) > $(XSIM_DIR)/fails/run.log 2>&1; then \
-		echo "xsim-fails: the run without the divider's reset passed" >&2; false; fi
-	grep -m 3 '^xsim: ERROR' $(XSIM_DIR)/fails/xsim.log
-	grep -E '^xsim: [0-9]+ pin checks|^XSIM' $(XSIM_DIR)/fails/xsim.log
-	grep -q '^XSIM FAIL' $(XSIM_DIR)/fails/xsim.log
-	grep -q 'rpt_clk=x' $(XSIM_DIR)/fails/xsim.log
+	$(call xsim_expect_fail,$(XSIM_DIR)/fails,the run without the divider's reset)
 
 # Show the netlist run failing when the flop behind the rpt_clk pad has its reset tied off
 xsim-final-fails:
@@ -54,9 +60,4 @@ xsim-final-fails:
 	test -f $(XSIM_NETLIST)
 	python3 tb/xsim/drop_reset.py netlist $(XSIM_NETLIST) u_pad_rpt_clk $(XSIM_DIR)/final_fails/courser_chip.v
 	$(call xsim_netlist_files,$(XSIM_DIR)/final_fails/courser_chip.v,$(XSIM_DIR)/final_fails)
-	if ( $(call xsim_run,$(XSIM_DIR)/final_fails) ) > $(XSIM_DIR)/final_fails/run.log 2>&1; then \
-		echo "xsim-final-fails: the netlist without the divider's reset passed" >&2; false; fi
-	grep -m 3 '^xsim: ERROR' $(XSIM_DIR)/final_fails/xsim.log
-	grep -E '^xsim: [0-9]+ pin checks|^XSIM' $(XSIM_DIR)/final_fails/xsim.log
-	grep -q '^XSIM FAIL' $(XSIM_DIR)/final_fails/xsim.log
-	grep -q 'rpt_clk=x' $(XSIM_DIR)/final_fails/xsim.log
+	$(call xsim_expect_fail,$(XSIM_DIR)/final_fails,the netlist without the divider's reset)
