@@ -108,10 +108,11 @@ ci:
 # utilization and floorplan rules, the chains and their shift, the two-pulse capture against the
 # placed netlist, the four-state simulation after reset, the drop in the scan-shift and BIST
 # workloads, and the clock arrivals. The target fails if the sign-off or any of them does.
+# SIGNOFF_FLAGS passes options to the sign-off, such as --record to renew runs/signoff.csv.
 SIGNOFF_OWN_CHECKS := check-floorplan scan-final scan-capture xsim-final drop clock-check
 
 signoff: $(NETLIST) gds
-	-$(SIGNOFF) run $(CONFIG) --out build/signoff/courser_chip
+	-$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/courser_chip
 	@failed=""; \
 	$(MAKE) --no-print-directory own-checks || failed=" own-checks"; \
 	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \

@@ -26,6 +26,142 @@ foreach inst [$block getInsts] {
 # pin as 1.5 pF of wire.
 repair_design -verbose -cap_margin 15
 
+# Trim the SRAMs' clock lead on the extracted wires
+# The tree step aims each SRAM's clock at SRAM_CLOCK_LEAD ahead of the registers' mean on the
+# placement's wire estimate. The long wires from a buffer beside the tree's driver to the far
+# strips come out slower once extracted, and strips 0 and 2 led by 0.56 ns against the plan's
+# 0.3 to 0.5. An SRAM that leads by more than LEAD_BAND off the aim gets the driver size and, if it
+# still leads too far, a delay cell ahead of its buffer, whichever lands nearest the aim without
+# a clock slew above CLOCK_SLEW at its pins.
+set lead_aim $::env(SRAM_CLOCK_LEAD)
+set lead_band 0.05
+set clock_slew 0.35
+set drivers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set_propagated_clock [all_clocks]
+
+# Take a falling-edge register's latency from the clock's falling edge
+proc clock_latency {pin half_period} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival >= $half_period} {
+    set arrival [expr {$arrival - $half_period}]
+  }
+  return $arrival
+}
+
+proc mean_latency {pins half_period} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_latency $pin $half_period]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+  }
+  return $worst
+}
+
+set db [ord::get_db]
+set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+set registers {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend registers $pin
+  }
+}
+set register_mean [mean_latency $registers $half_period]
+
+# Measure each driver size while every wire keeps its extracted load
+set sram_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_*_buffer [$inst getName]]} {
+    lappend sram_buffers $inst
+  }
+}
+set options [dict create]
+foreach buffer $sram_buffers {
+  set name [$buffer getName]
+  set pins [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction==input"]
+  set original [[$buffer getMaster] getName]
+  foreach driver $drivers {
+    $buffer swapMaster [$db findMaster $driver]
+    dict set options $name $driver [list \
+      [expr {$register_mean - [mean_latency $pins $half_period]}] [worst_slew $pins]]
+  }
+  $buffer swapMaster [$db findMaster $original]
+  dict set options $name original $original
+}
+
+# Put a delay cell ahead of every buffer that leads too far at each usable size
+# A new cell changes the tree net's load, which drops that net's extracted wire, so the lead
+# with a delay cell is the measured lead less the delay cell's own arc.
+foreach buffer $sram_buffers {
+  set name [$buffer getName]
+  set original [dict get $options $name original]
+  lassign [dict get $options $name $original] lead slew
+  set best [list $original "" $lead $slew]
+  foreach driver $drivers {
+    lassign [dict get $options $name $driver] driver_lead driver_slew
+    if {$driver_slew > max($clock_slew, $slew)} {
+      continue
+    }
+    if {abs($driver_lead - $lead_aim) < abs([lindex $best 2] - $lead_aim)} {
+      set best [list $driver "" $driver_lead $driver_slew]
+    }
+  }
+  if {abs($lead - $lead_aim) <= $lead_band} {
+    puts [format "route_repair: %s leads by %.3f ns, kept" $name $lead]
+    continue
+  }
+  if {[lindex $best 2] > $lead_aim + $lead_band} {
+    set stem [string range $name 0 end-7]
+    set delay [odb::dbInst_create $block [$db findMaster [lindex $delays 0]] ${stem}_delay]
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block ${stem}_delayed]
+    $delayed setSigType CLOCK
+    set input [$buffer findITerm A]
+    set tree_net [$input getNet]
+    $input disconnect
+    $input connect $delayed
+    [$delay findITerm A] connect $tree_net
+    [$delay findITerm X] connect $delayed
+    foreach driver $drivers {
+      lassign [dict get $options $name $driver] driver_lead driver_slew
+      if {$driver_slew > max($clock_slew, $slew)} {
+        continue
+      }
+      $buffer swapMaster [$db findMaster $driver]
+      foreach cell $delays {
+        $delay swapMaster [$db findMaster $cell]
+        set arc [expr {[get_property [get_pins [$delay getName]/X] arrival_max_rise] -
+          [get_property [get_pins [$delay getName]/A] arrival_max_rise]}]
+        set delayed_lead [expr {$driver_lead - $arc}]
+        if {abs($delayed_lead - $lead_aim) < abs([lindex $best 2] - $lead_aim)} {
+          set best [list $driver $cell $delayed_lead $driver_slew]
+        }
+      }
+    }
+    if {[lindex $best 1] eq ""} {
+      [$delay findITerm A] disconnect
+      $input disconnect
+      $input connect $tree_net
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delayed
+    } else {
+      $delay swapMaster [$db findMaster [lindex $best 1]]
+    }
+  }
+  lassign $best driver cell new_lead new_slew
+  $buffer swapMaster [$db findMaster $driver]
+  puts [format "route_repair: %s leads by %.3f ns, now %.3f ns as %s%s, slew %.3f ns" $name \
+    $lead $new_lead $driver [expr {$cell eq "" ? "" : " behind $cell"}] $new_slew]
+}
+
 # Collect the nets of every cell that is new, resized or moved
 proc touched_nets {before} {
   set nets [dict create]
