@@ -225,6 +225,41 @@ With the sign-off's slow-corner parasitics of ``final6``, the registers' mean cl
 0.572 ns, more than the 0.5 ns of the plan, though the tree step had put them within it on its
 own wire estimate.
 
+SRAM clock trim
+---------------
+
+The long wires from the SRAM buffers beside the tree's driver to the far strips come out slower
+once extracted than on the tree step's estimate. The repair hook after detailed routing
+(``flow/route_repair.tcl``) therefore measures each SRAM's lead on the extracted wires. An SRAM
+more than 0.05 ns off the aim of 0.4 ns gets the driver size and, where it still leads too far, a
+delay cell ahead of its buffer, whichever comes nearest the aim without a clock slew above
+0.35 ns at its pins. The touched nets are routed again with the hook's other repairs. On the
+layout of commit 1dc8224, rerouted from its global routes with the trim (run ``eco f23ba6e``,
+nominal extraction in the hook)::
+
+    route_repair: sram_clock_0_buffer leads by 0.518 ns, now 0.374 ns as sg13g2_buf_16 behind sg13g2_buf_1, slew 0.168 ns
+    route_repair: sram_clock_1_buffer leads by 0.326 ns, now 0.326 ns as sg13g2_buf_8, slew 0.069 ns
+    route_repair: sram_clock_2_buffer leads by 0.509 ns, now 0.389 ns as sg13g2_buf_1 behind sg13g2_buf_1, slew 0.320 ns
+    route_repair: sram_clock_3_buffer leads by 0.434 ns, kept
+
+Strip 1 leads too little for the band, and no driver size gives it more. ``make clock-check``
+on the sign-off's slow-corner parasitics (``signoff run --only parasitics,slack,clocks,electrical``)
+of the same run reads:
+
+=============================== ================= ==================
+Figure                          sign-off 1dc8224  run ``eco f23ba6e``
+=============================== ================= ==================
+SRAM lead, strip 0 (ns)         0.555             0.382
+SRAM lead, strip 2 (ns)         0.561             0.461
+SRAM lead, all SRAMs (ns)       0.351 to 0.561    0.354 to 0.477
+clk insertion delay (ns)        2.074 to 2.301    2.070 to 2.301
+Setup slack, all modes (ns)     +0.321            +0.161
+Hold slack, all modes (ns)      +0.075            +0.077
+=============================== ================= ==================
+
+Setup loses 0.16 ns, since the SRAM read paths of stage 1 launch later. The paths into the SRAMs
+have several nanoseconds to spare.
+
 Not run or not checked
 ----------------------
 
@@ -240,7 +275,6 @@ east band. It is the one density marker left, 0.05 points short.
 * The DRC and LVS decks, and the power and drop checks of sign-off, were not run on ``final6``.
   On the trial ``ctc`` the DRC deck's back-end markers were all ``Pad.fR``, which sign-off notes
   and does not count, and the front-end rules passed.
-* Strips 0 and 2 lead the registers by 0.57 ns on the extracted layout, above the plan's 0.5 ns.
 * The global router ends with 31 tracks of overflow on ``final6``, all on edges that still have
   free tracks, and detailed routing closes with no violation.
 * The flow's own final report reads setup of -16 ns on these layouts. Its extraction counts the
