@@ -16,3 +16,6 @@ routing final1 8c84cdf,routed,0.298,0,0.063,103,0,
 routing final4 2129248,routed,-1.138,-150.9,0.075,31,0,1169490
 routing final6 2129248,routed,0.321,0,0.075,31,0,1169260
 sign-off 4e4adb1 (timing and rtl 1e3af4e),routed,0.255,0.000,0.072,,11522,1169400
+sign-off 1dc8224,routed,0.321,0.000,0.075,,9613,1169300
+sign-off 2face14,routed,0.321,0.000,0.075,,0,1169300
+routing eco f23ba6e,routed,0.161,0.000,0.077,,,

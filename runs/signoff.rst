@@ -69,6 +69,59 @@ setup slack, worst of all modes (ns)         -1.474           +0.255
 hold slack, worst of all modes (ns)          --               +0.072
 ============================================ ================ ================
 
+Whole runs of make signoff
+--------------------------
+
+``make signoff`` was then run as one command in fresh checkouts with an empty ``HOME``: it builds
+the netlist and the GDS, runs the whole sign-off and then the project's own checks of the final
+layout. Both runs shared the machine and took under two hours each, most of it in the DRC
+decks.
+
+``sign-off 1dc8224`` rebuilt the layout of the first run with the capture fix. It failed only
+drc and record. GFil.d read no marker, so its pending row had to go, while GFil.j (9,612
+markers) and M2Fil.h (one window, centred at 2,000 and 1,200 um) stood as listed.
+record failed because ``runs/signoff.csv`` had no row yet::
+
+    FAIL  drc          3 of 6 items passed, 5287 s
+            fail pending/rule/GFil.d: nothing fails under the pending row courser_chip:drc:rule/GFil.d: remove the row
+            fail rule/GFil.j: 9612 of 'Min. GatPoly:filler extension over Activ:filler (end cap) = 0.18' at (2690.73, 2433.62) ...
+            fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (2000.00, 1200.00) in courser_chip
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL courser_chip (not signed off): 28 passed; failed: drc, record; not applicable: frozen, rebuilt, levels, faults
+
+The fill was then redrawn (routing record, section GDS). ``sign-off 2face14`` built the same
+routed layout with the new fill, and its DRC found nothing under any of the three rows::
+
+    FAIL  drc          3 of 6 items passed, 4998 s
+            fail pending/rule/GFil.d: nothing fails under the pending row courser_chip:drc:rule/GFil.d: remove the row
+            fail pending/rule/GFil.j: nothing fails under the pending row courser_chip:drc:rule/GFil.j: remove the row
+            fail pending/rule/M2Fil.h: nothing fails under the pending row courser_chip:drc:rule/M2Fil.h: remove the row
+    ERROR record       0 of 1 items passed, 0 s
+
+The rows were removed. In both runs the own checks that ``make signoff`` then ran passed: the
+chain check and shift of the routed netlist (8 chains, 1,179 to 1,180 flops, 3 lockup latches),
+the four-state simulation of the routed netlist, and the drop in the scan-shift and BIST
+workloads. The capture simulation, the floorplan check and the clock check joined the target
+after these runs.
+
+=================================== ================= ================= ==================
+Check or figure                     sign-off 1dc8224  sign-off 2face14  Limit
+=================================== ================= ================= ==================
+Checks passed                       28                28
+Failed                              drc, record       drc (rows only),
+                                                      record
+Setup slack, all modes (ns)         +0.321            +0.321            0 or more
+Hold slack, all modes (ns)          +0.075            +0.075            0 or more
+Functional power (mW)               98.84             98.84
+Static drop, functional             passed            passed            1.6%
+DRC markers counted                 9,612 + 1 window  0
+LVS                                 25 of 25          25 of 25
+Scan-shift drop, VDD (estimate)     1.400%            1.400%            1.6%
+Scan shift at 1.25 times, VDD       1.750%            1.750%            2.0%
+BIST drop, VDD (estimate)           0.524%            0.524%            1.6%
+Wall time                           1 h 52 min        1 h 49 min
+=================================== ================= ================= ==================
+
 Figures
 -------
 
