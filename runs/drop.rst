@@ -59,6 +59,23 @@ BIST, group 1                92.6       77.2     0.503%       0.530%       1.6%
 Scan shift at 1.25 times     133.0      110.8    1.388%       1.233%       2.0%
 ============================ ========== ======== ============ ============ ===========
 
+The signed-off layout (``make signoff`` of commit 6965aa8, typical corner) draws the same power
+and drops more, because its worst VDD pin lies elsewhere:
+
+============================ ========== ======== ============ ============ ===========
+Workload                     Power (mW) Current  VDD drop     VSS drop     Limit
+                                        (mA)
+============================ ========== ======== ============ ============ ===========
+Scan shift                   106.4      88.7     1.400%       0.961%       1.6%
+BIST, group 1                92.5       77.1     0.524%       0.545%       1.6%
+Scan shift at 1.25 times     133.0      110.8    1.750%       1.202%       2.0%
+============================ ========== ======== ============ ============ ===========
+
+Its worst VDD pin in both workloads is ``DECAP_623`` at (707, 990) um, 75 um from the SRAM clock
+buffer of strip 0, and the sign-off's functional run finds its worst VDD pin there too (0.587%
+at (719, 990) um). The slow-corner figures below and the split of the
+power are from the layout of commit 249463b and were not run again.
+
 With ``DROP_CORNER=slow`` (1.08 V, 125 C) the power is lower and the drop, as a share of the
 lower supply, about the same:
 
@@ -71,7 +88,7 @@ BIST, group 1                62.9       58.3     0.429%       0.458%       1.6%
 Scan shift at 1.25 times     109.4      101.3    1.389%       1.264%       2.0%
 ============================ ========== ======== ============ ============ ===========
 
-Both workloads pass at both corners, and scan shift is the heavier. The drop at 1.25 times the load is the
+On that layout both workloads pass at both corners, and scan shift is the heavier. The drop at 1.25 times the load is the
 drop at the workload multiplied by 1.25, because the grid is a linear resistive network with
 ideal sources, so no second solve is run for it. The worst VDD pin in shift lies at
 (1437, 400) um, in the band between strip S3 and the south edge of the core, and the worst in

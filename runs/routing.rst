@@ -8,14 +8,14 @@ the flow's own stages, with the project's hooks. You run them with ``make route`
 ``build/flow/results/ihp-sg13g2/courser_chip/VARIANT``. The sign-off configuration reads the
 results at fixed places:
 
-=================================== ===================================================
-File                                Contents
-=================================== ===================================================
-``build/flow/final/courser_chip.def`` Routed DEF, with fill cells and decaps
-``build/flow/final/courser_chip.v``   Routed netlist, pads included
-``build/flow/final/courser_chip.gds`` Merged GDS with seal ring and metal fill
-``doc/layout_routed.png``            Picture of the routed DEF (``make route-picture``)
-=================================== ===================================================
+====================================== ==================================================
+File                                   Contents
+====================================== ==================================================
+``build/flow/final/courser_chip.def``  Routed DEF, with fill cells and decaps
+``build/flow/final/courser_chip.v``    Routed netlist, pads included
+``build/flow/final/courser_chip.gds``  Merged GDS with seal ring and metal fill
+``doc/layout_routed.png``              Picture of the routed DEF (``make route-picture``)
+====================================== ==================================================
 
 To try routing settings without touching the placement's results, route a copy of the placed
 database in a variant of its own::

@@ -1,13 +1,13 @@
-First full sign-off
-===================
+Sign-off runs
+=============
 
-The whole sign-off was run twice on routed layouts with the pad ring, seal ring and fill. The
-first run (``sign-off 249463b``) read a saved copy of the layout flow's results. The second
-(``sign-off 4e4adb1``) is the one that counts: a fresh checkout of commit 4e4adb1 was built with
-``make gds`` (13 minutes on seven threads), and ``signoff run signoff/courser_chip.toml
---record`` read its results. Two constraint and configuration commits followed, and the checks
+The whole sign-off was first run twice on routed layouts with the pad ring, seal ring and fill.
+The first run (``sign-off 249463b``) read a saved copy of the layout flow's results. The second
+(``sign-off 4e4adb1``) read the build of a fresh checkout of commit 4e4adb1 (``make gds``, 13
+minutes on seven threads). Two constraint and configuration commits followed, and the checks
 that they touch were run again on the same layout (``sign-off 1e3af4e``, ``--only
-rtl,slack,exceptions,constrained,sdc``).
+rtl,slack,exceptions,constrained,sdc``). Whole runs of ``make signoff`` came next, and the last
+of them, ``sign-off 6965aa8``, passed.
 
 What the first run found
 ------------------------
@@ -122,8 +122,46 @@ BIST drop, VDD (estimate)           0.524%            0.524%            1.6%
 Wall time                           1 h 52 min        1 h 49 min
 =================================== ================= ================= ==================
 
-Figures
--------
+The signed-off run
+------------------
+
+Three changes followed: the SRAM clock trim after detailed routing (routing record, section SRAM
+clock trim), the clock check, the capture simulation and the floorplan check among the own
+checks of ``make signoff``, and the testbench's shared SRAM model and hookups. The pending rows
+were removed. ``make signoff SIGNOFF_FLAGS=--record`` was then run in a fresh checkout of commit
+6965aa8 with an empty ``HOME`` (``sign-off 6965aa8``, 1 hour 50 minutes for the whole command,
+of which DRC took 84 minutes)::
+
+    PASS  slack        78 of 78 items passed, 272 s
+    PASS  clocks       44 of 44 items passed, 651 s
+    PASS  ir           2 of 2 items passed, 1206 s
+    PASS  lvs          25 of 25 items passed, 1850 s
+    PASS  drc          3 of 3 items passed, 5059 s
+            note: not counted: 987 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=98.858 period_ns=8.474 setup_slack_ns=0.16109 hold_slack_ns=0.076811 timed_endpoints=83224 ...
+    SIGNOFF PASS courser_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks that followed in the same command::
+
+    check_floorplan: PASS utilization: 54.0% without the scan twins, 61.4% as placed, 52% +- 4 wanted
+    SCAN PASS: 8 chains shifted end to end
+    CAPTURE PASS: 900 patterns, 9436 flops each, 707985 captured changes, no mismatch
+    xsim: 27187 pin checks through clk cycle 13580, 0 with unknown pins
+    PASS shift VDD drop 1.400% against 1.60%
+    PASS shift at 1.25 times its load VDD drop 1.750% against 2.00%
+    PASS bist VDD drop 0.524% against 1.60%
+    clk: 9187 registers, insertion delay 2.070 to 2.301 ns, mean 2.202 ns, skew 0.231 ns
+    CLOCK PASS: every check passed
+    signoff: the sign-off and every own check passed
+
+``runs/signoff.csv`` is the file that this run wrote with ``--record``, and later runs compare
+their figures with it. The worst setup path now starts at strip 0's SRAM (+0.161 ns), since the
+trim clocks it 0.17 ns later than before. The functional drop is 0.587% on VDD and 0.550% on
+VSS.
+
+Figures of the first runs
+-------------------------
 
 From ``sign-off 4e4adb1`` unless marked:
 
