@@ -19,3 +19,4 @@ sign-off 4e4adb1 (timing and rtl 1e3af4e),routed,0.255,0.000,0.072,,11522,116940
 sign-off 1dc8224,routed,0.321,0.000,0.075,,9613,1169300
 sign-off 2face14,routed,0.321,0.000,0.075,,0,1169300
 routing eco f23ba6e,routed,0.161,0.000,0.077,,,
+sign-off 6965aa8,routed,0.161,0.000,0.077,,0,1169290

@@ -155,6 +155,14 @@ The own checks that followed in the same command::
     CLOCK PASS: every check passed
     signoff: the sign-off and every own check passed
 
+``make handoff`` on the same build then wrote every hand-off view, each timing view in a session of
+its own corner, and read them all back::
+
+    handoff: timing view of fast_1p32V_m40C written
+    handoff-check: fast_1p32V_m40C view with 69 pins
+    handoff-check: all views read
+    handoff-check: 0 warnings on unread SPEF or SDC entries
+
 ``runs/signoff.csv`` is the file that this run wrote with ``--record``, and later runs compare
 their figures with it. The worst setup path now starts at strip 0's SRAM (+0.161 ns), since the
 trim clocks it 0.17 ns later than before. The functional drop is 0.587% on VDD and 0.550% on
