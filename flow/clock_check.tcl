@@ -11,6 +11,7 @@ read_def $::env(CLOCK_DEF)
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(CLOCK_SPEF)
+source [file join [file dirname [info script]] clock_latency.tcl]
 
 set failures 0
 proc result {name passed text} {
@@ -24,19 +25,10 @@ proc result {name passed text} {
 }
 
 # Sum up the clock latency at a list of clock pins
-# A falling-edge register is a rising-edge cell behind an inverter, so its pin rises on the
-# clock's falling edge at half the period. Every latency is below half the period.
 proc arrival_stats {pins half_period} {
   set values {}
   foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      error "clock_check: no arrival at [get_full_name $pin]"
-    }
-    if {$arrival >= $half_period} {
-      set arrival [expr {$arrival - $half_period}]
-    }
-    lappend values $arrival
+    lappend values [clock_latency $pin $half_period]
   }
   set values [lsort -real $values]
   set sum 0.0
@@ -50,12 +42,7 @@ proc arrival_stats {pins half_period} {
 # The SRAMs are left out here, since their pins lead the registers on purpose.
 set report [open $::env(CLOCK_REPORT) w]
 foreach clock {clk smp_clk tck} {
-  set pins {}
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend pins $pin
-    }
-  }
+  set pins [register_clock_pins $clock]
   result ${clock}_registers [expr {[llength $pins] > 0}] "[llength $pins] register clock pins"
   if {[llength $pins] == 0} continue
   set half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
@@ -73,6 +60,7 @@ foreach clock {clk smp_clk tck} {
 set lead_min $::env(SRAM_LEAD_MIN)
 set lead_max $::env(SRAM_LEAD_MAX)
 set srams [get_cells -filter "ref_name=~RM_IHPSG13_*" *]
+set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
 result sram_count [expr {[llength $srams] == 11}] "[llength $srams] SRAMs"
 foreach sram $srams {
   set pins [get_pins -of_objects $sram -filter "is_clock"]
@@ -80,7 +68,6 @@ foreach sram $srams {
     result sram_lead/[get_full_name $sram] 0 "no clock pin or no clk mean"
     continue
   }
-  set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
   lassign [arrival_stats $pins $half_period] first mean last
   set lead_low [expr {$::clock_mean(clk) - $last}]
   set lead_high [expr {$::clock_mean(clk) - $first}]

@@ -71,7 +71,8 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route_global.tcl \
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
 # Add decaps, route in detail, repair on the extracted wires and fill the rows
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_decap.tcl flow/route_repair.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_decap.tcl flow/route_repair.tcl \
+		flow/clock_latency.tcl
 	$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Extract, report and write the final DEF and netlist

@@ -40,14 +40,7 @@ set drivers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set_propagated_clock [all_clocks]
 
-# Take a falling-edge register's latency from the clock's falling edge
-proc clock_latency {pin half_period} {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival >= $half_period} {
-    set arrival [expr {$arrival - $half_period}]
-  }
-  return $arrival
-}
+source [file join [file dirname [info script]] clock_latency.tcl]
 
 proc mean_latency {pins half_period} {
   set sum 0.0
@@ -67,13 +60,7 @@ proc worst_slew {pins} {
 
 set db [ord::get_db]
 set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
-set registers {}
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend registers $pin
-  }
-}
-set register_mean [mean_latency $registers $half_period]
+set register_mean [mean_latency [register_clock_pins clk] $half_period]
 
 # Measure each driver size while every wire keeps its extracted load
 set sram_buffers {}
@@ -103,19 +90,21 @@ foreach buffer $sram_buffers {
   set name [$buffer getName]
   set original [dict get $options $name original]
   lassign [dict get $options $name $original] lead slew
+  if {abs($lead - $lead_aim) <= $lead_band} {
+    puts [format "route_repair: %s leads by %.3f ns, kept" $name $lead]
+    continue
+  }
+  set usable {}
   set best [list $original "" $lead $slew]
   foreach driver $drivers {
     lassign [dict get $options $name $driver] driver_lead driver_slew
     if {$driver_slew > max($clock_slew, $slew)} {
       continue
     }
+    lappend usable $driver
     if {abs($driver_lead - $lead_aim) < abs([lindex $best 2] - $lead_aim)} {
       set best [list $driver "" $driver_lead $driver_slew]
     }
-  }
-  if {abs($lead - $lead_aim) <= $lead_band} {
-    puts [format "route_repair: %s leads by %.3f ns, kept" $name $lead]
-    continue
   }
   if {[lindex $best 2] > $lead_aim + $lead_band} {
     set stem [string range $name 0 end-7]
@@ -130,11 +119,8 @@ foreach buffer $sram_buffers {
     $input connect $delayed
     [$delay findITerm A] connect $tree_net
     [$delay findITerm X] connect $delayed
-    foreach driver $drivers {
+    foreach driver $usable {
       lassign [dict get $options $name $driver] driver_lead driver_slew
-      if {$driver_slew > max($clock_slew, $slew)} {
-        continue
-      }
       $buffer swapMaster [$db findMaster $driver]
       foreach cell $delays {
         $delay swapMaster [$db findMaster $cell]
