@@ -242,10 +242,6 @@ nominal extraction in the hook)::
     route_repair: sram_clock_2_buffer leads by 0.509 ns, now 0.389 ns as sg13g2_buf_1 behind sg13g2_buf_1, slew 0.320 ns
     route_repair: sram_clock_3_buffer leads by 0.434 ns, kept
 
-The trim and ``make clock-check`` take the registers' latency from ``flow/clock_latency.tcl``.
-When that code was shared, the layout of commit 6965aa8 was rerouted from its global routes, and
-the routed DEF and netlist came out byte for byte the same.
-
 Strip 1 leads too little for the band, and no driver size gives it more. ``make clock-check``
 on the sign-off's slow-corner parasitics (``signoff run --only parasitics,slack,clocks,electrical``)
 of the same run reads:
@@ -263,6 +259,10 @@ Hold slack, all modes (ns)      +0.075            +0.077
 
 Setup loses 0.16 ns, since the SRAM read paths of stage 1 launch later. The paths into the SRAMs
 have several nanoseconds to spare.
+
+The trim and ``make clock-check`` take the registers' latency from ``flow/clock_latency.tcl``.
+When that code was shared, the layout of commit 6965aa8 was rerouted from its global routes, and
+the routed DEF and netlist came out byte for byte the same.
 
 Not run or not checked
 ----------------------
