@@ -42,9 +42,9 @@ BIST           mbist_ctrl,      clk        March C- sequencer and one collar bes
                mbist_collar
 ============== ================ ========== ==============================================================
 
-SRAMs, clock gates, synchronizers and reset synchronizers are used only through the wrappers
-``sram_sp_512x32``, ``sram_2p_512x32``, ``sram_sp_256x64``, ``clock_gate``, ``sync_2ff`` and
-``reset_sync``. The ports of every unit are listed in the units page (Courser-CSD units).
+SRAMs, synchronizers and reset synchronizers are used only through the wrappers
+``sram_sp_512x32``, ``sram_2p_512x32``, ``sram_sp_256x64``, ``sync_2ff`` and ``reset_sync``. No
+clock is gated, so the design has no clock gate and no wrapper for one. The ports of every unit are listed in the units page (Courser-CSD units).
 
 Throughput
 ----------
@@ -225,9 +225,8 @@ Test
 Every flip-flop becomes a scan flop in one of eight chains, stitched by location after the first
 global placement and balanced to within one flop. A lockup latch (``sg13g2_dllrq_1``) sits
 wherever a chain passes from one clock domain to another, and no chain ends on a synchronizer's
-first stage. The design gates no clock. The ``clock_gate`` wrapper (``sg13g2_slgcp_1``, with
-``scan_en`` on its test enable) is written but not instantiated, so every flop is clocked in every
-cycle, in shift as in functional mode. The scan ports stand in the RTL with ``scan_out`` tied
+first stage. The design gates no clock, so every flop is clocked in every cycle, in shift as in
+functional mode. The scan ports stand in the RTL with ``scan_out`` tied
 low, and are wired by the stitching.
 
 The tester applies scan patterns as follows, one clock domain at a time for capture:

@@ -16,7 +16,6 @@ Module              Ports
 sync_2ff            clk, rst_n, d, q. Two flops of sg13g2_dfrbpq_1, nothing between them
 reset_sync          clk, rst_n_in (raw, asynchronous), test_mode, rst_n_out. Asserts at once, releases
                     after two clk edges, passes rst_n_in straight through while test_mode is 1
-clock_gate          clk, enable, test_enable, gclk. One sg13g2_slgcp_1
 =================== ====================================================================================
 
 SRAM wrappers
