@@ -100,6 +100,7 @@ ci:
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early-placed
 	$(MAKE) --no-print-directory check-floorplan-fails
+	$(MAKE) --no-print-directory macros-fails
 	$(MAKE) --no-print-directory check-chains
 	$(MAKE) --no-print-directory scan-sim
 

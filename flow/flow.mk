@@ -20,7 +20,7 @@ FLOW_MAKE = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow-inputs floorplan place check-constraints check-constraints-fails check-floorplan \
-	check-floorplan-fails placed-report
+	check-floorplan-fails macros-fails placed-report
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	@mkdir -p $(@D)
@@ -40,7 +40,7 @@ $(FLOW_STAMPS)/floorplan: flow/core_size.tcl flow/pad_ring.tcl flow/scan_swap.tc
 	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
 	@mkdir -p $(@D) && touch $@
 
-$(FLOW_STAMPS)/macros: flow/keepouts.tcl
+$(FLOW_STAMPS)/macros: flow/macros.tcl flow/keepouts.tcl
 	rm -f $(FLOW_RESULTS)/2_2_floorplan_macro.odb
 	@mkdir -p $(@D) && touch $@
 
@@ -110,6 +110,36 @@ check-floorplan-fails:
 		echo "check-floorplan-fails: a macro in R180 passed" >&2; false; fi
 	grep -E 'FAIL|passed' $(FLOW_WORK)/cases/macro_r180.log
 	grep -q 'FAIL macro_orientation' $(FLOW_WORK)/cases/macro_r180.log
+
+# Show the macro script stopping on memories that no longer fit its bands
+# Copies of the kit's views make the strips 300 um tall, which leaves channel B too low, and the
+# single-port 512x32 560 um wide, which runs the top front-end row into the notch.
+MACRO_CASES = $(FLOW_WORK)/cases/macros
+MACRO_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+macros-fails:
+	@mkdir -p $(MACRO_CASES)
+	sed 's/^  SIZE 685.49 BY 219.77 ;/  SIZE 685.49 BY 300.00 ;/' \
+		$(MACRO_LEF_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef > $(MACRO_CASES)/tall_strip.lef
+	grep -q 'SIZE 685.49 BY 300.00' $(MACRO_CASES)/tall_strip.lef
+	sed 's/^  SIZE 416.64 BY 191.34 ;/  SIZE 560.00 BY 191.34 ;/' \
+		$(MACRO_LEF_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef > $(MACRO_CASES)/wide_line.lef
+	grep -q 'SIZE 560.00 BY 191.34' $(MACRO_CASES)/wide_line.lef
+	@for case in tall_strip:RM_IHPSG13_2P_512x32:"channel B is only" \
+			wide_line:RM_IHPSG13_1P_512x32:"top front-end row ends at"; do \
+		name=$${case%%:*}; rest=$${case#*:}; master=$${rest%%:*}; message=$${rest#*:}; \
+		{ for lef in $(HANDOFF_LEFS); do \
+			case $$lef in *$${master}_*) echo "read_lef $(MACRO_CASES)/$$name.lef";; \
+			*) echo "read_lef $$lef";; esac; done; \
+		echo "read_def $(PLACED_DEF)"; echo "source $(CURDIR)/flow/macros.tcl"; } \
+			> $(MACRO_CASES)/$$name.tcl; \
+		if openroad -no_init -exit $(MACRO_CASES)/$$name.tcl > $(MACRO_CASES)/$$name.log 2>&1; then \
+			echo "macros-fails: $$name was placed" >&2; exit 1; fi; \
+		grep '^macros: strips\|^macros: channel\|^\[ERROR\|^Error' $(MACRO_CASES)/$$name.log; \
+		grep -q "$$message" $(MACRO_CASES)/$$name.log \
+			|| { echo "macros-fails: $$name stopped without its message" >&2; exit 1; }; \
+	done
+	@echo "macros-fails: both derivatives stopped at their band"
 
 # Time the placed design in each mode, read the congestion and draw the layout
 placed-report:

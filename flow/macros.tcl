@@ -35,23 +35,46 @@ if {[llength $strips] != 6 || [llength $delay_lines] != 3 || [llength $tables] !
     [llength $strips], [llength $delay_lines], [llength $tables] and [llength $queues]"
 }
 
+# Read the macro sizes from their masters
+# A row takes the width and height of its largest macro, so another memory of the same kind is
+# placed by the same rows.
+proc macro_size {names} {
+  set block [ord::get_db_block]
+  set width 0.0
+  set height 0.0
+  foreach name $names {
+    set master [[$block findInst $name] getMaster]
+    set width [expr {max($width, [ord::dbu_to_microns [$master getWidth]])}]
+    set height [expr {max($height, [ord::dbu_to_microns [$master getHeight]])}]
+  }
+  return [list $width $height]
+}
+lassign [macro_size $strips] strip_width strip_height
+set low_row [list [lindex $delay_lines 0] [lindex $queues 0]]
+set top_row [list [lindex $tables 0] [lindex $delay_lines 1] [lindex $delay_lines 2]]
+set low_height [lindex [macro_size $low_row] 1]
+set top_height [lindex [macro_size $top_row] 1]
+puts [format "macros: strips %.2f by %.2f um, front-end rows %.2f and %.2f um high" \
+  $strip_width $strip_height $low_height $top_height]
+
 # Size the bands
 # Rows of strips and front-end macros alternate with logic channels. A row in R0 has its
 # pins on the bottom edge, one in MX on the top edge.
-set strip_height 219.77
-set strip_width 685.49
-set fe_height 191.34
-set fe_width 416.64
 set west_band 80.0
 set column_gap 80.0
 set macro_gap 40.0
+set top_gap 10.0
 set channel_a 110.0
 set front_end_band 260.0
-set channel_b [expr {$core_height - 3 * $strip_height - 2 * $fe_height - $channel_a - $front_end_band - 4 * 3.78}]
+set band_minimum 150.0
+set channel_b [expr {$core_height - 3 * $strip_height - $low_height - $top_height - $channel_a -
+  $front_end_band - 4 * 3.78}]
 puts [format "macros: channel A %.1f um, channel B %.1f um, front-end band %.1f um" \
   $channel_a $channel_b $front_end_band]
-if {$channel_b < 150.0} {
-  error "macros: channel B is only $channel_b um high"
+if {$channel_b < $band_minimum} {
+  error [format "macros: channel B is only %.1f um high, under its %.0f um, because three strip\
+    rows and two front-end rows leave too little of the core's %.2f um height" \
+    $channel_b $band_minimum $core_height]
 }
 
 # Stack the rows on the row grid, rounding up so that back-to-back macros never overlap
@@ -63,12 +86,41 @@ set row1_y [row_above $channel_a 0]
 set row2_y [row_above $row1_y $strip_height]
 set row3_y [row_above $row2_y [expr {$strip_height + $channel_b}]]
 set fe_row1_y [row_above $row3_y $strip_height]
-set fe_row2_y [expr {floor(($core_height - $fe_height) / 3.78) * 3.78}]
-if {$fe_row2_y < [row_above $fe_row1_y [expr {$fe_height + 150.0}]]} {
-  error "macros: the front-end band is under 150 um high"
+set fe_row2_y [expr {floor(($core_height - $top_height) / 3.78) * 3.78}]
+set fe_band [expr {$fe_row2_y - $fe_row1_y - $low_height}]
+if {$fe_row2_y < [row_above $fe_row1_y [expr {$low_height + $band_minimum}]]} {
+  error [format "macros: the front-end band is only %.1f um high, under its %.0f um" \
+    $fe_band $band_minimum]
 }
 set west_column $west_band
 set east_column [expr {$west_band + $strip_width + $column_gap}]
+
+# Check that each row fits across the core
+# A row that reaches above the notch's lower edge must end west of it.
+set core_width [expr {[ord::dbu_to_microns [$core xMax]] - $core_x}]
+set notch_left [expr {$core_width * 3 / 4}]
+set notch_bottom [expr {$core_height * 3 / 4}]
+proc row_fits {row y height x_end} {
+  upvar core_width core_width notch_left notch_left notch_bottom notch_bottom
+  set limit $core_width
+  set edge "east edge"
+  if {$y + $height > $notch_bottom} {
+    set limit $notch_left
+    set edge "notch"
+  }
+  if {$x_end > $limit} {
+    error [format "macros: the %s ends at %.2f um, past the %s at %.2f um" $row $x_end $edge $limit]
+  }
+}
+row_fits "strip rows" $row3_y $strip_height [expr {$east_column + $strip_width}]
+set low_end [expr {$west_column + [lindex [macro_size [lindex $low_row 0]] 0] + $macro_gap +
+  [lindex [macro_size [lindex $low_row 1]] 0]}]
+row_fits "lower front-end row" $fe_row1_y $low_height $low_end
+set top_end $west_column
+foreach name $top_row {
+  set top_end [expr {$top_end + [lindex [macro_size $name] 0] + $top_gap}]
+}
+row_fits "top front-end row" $fe_row2_y $top_height [expr {$top_end - $top_gap}]
 
 # Place one macro on the site and row grid
 proc place_sram {name x y orient} {
@@ -100,13 +152,13 @@ foreach column [list $west_column $east_column] first {0 3} {
 # side by side along the top edge facing down, so both rows feed the front-end band between them.
 # The lower row is the shorter one, which leaves the band a way out east under the notch, and
 # puts the queue nearer the report registers.
-set top_gap 10.0
-place_sram [lindex $delay_lines 0] $west_column $fe_row1_y MX
-place_sram [lindex $queues 0] [expr {$west_column + $fe_width + $macro_gap}] $fe_row1_y MX
+place_sram [lindex $low_row 0] $west_column $fe_row1_y MX
+place_sram [lindex $low_row 1] [expr {$west_column + [lindex [macro_size [lindex $low_row 0]] 0] +
+  $macro_gap}] $fe_row1_y MX
 set x $west_column
-foreach name [list [lindex $tables 0] [lindex $delay_lines 1] [lindex $delay_lines 2]] {
+foreach name $top_row {
   place_sram $name $x $fe_row2_y R0
-  set x [expr {$x + $fe_width + $top_gap}]
+  set x [expr {$x + [lindex [macro_size $name] 0] + $top_gap}]
 }
 
 # Refuse a macro that leaves the core or enters the notch
