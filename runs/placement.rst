@@ -97,6 +97,39 @@ and the divider, and a region at the west edge holds the 20 sample capture regis
 divider and ``rpt_clk`` pad counted as the forwarded clock's latency (4.69 ns in the last run),
 the report bus meets its 7 ns output delay with 1.57 ns to spare.
 
+Macro sizes from the masters
+----------------------------
+
+The macro script first took the strip and front-end sizes as typed-in numbers (685.49 by 219.77
+um and 416.64 by 191.34 um). It now reads each row's width and height from the masters of its
+instances and stops with a message that names the band when channel B or the front-end band is
+under 150 um, or when a row runs past the core's east edge or into the notch.
+
+The floorplan stage (``make floorplan``) was run twice on the synthesized netlist of the
+signed-off build (SHA-256 prefix a77445520442), once with the script as it stood at commit
+8ddaad8 and once with the new one. Both wrote the same DEF after macro placement (SHA-256 prefix
+8e5ba197b0c2), and its eleven macro locations and orientations equal, line for line, those of
+the placed and the routed DEF of the signed-off layout:
+
+====================== ========== ================== ======
+Macros                 Master     Location (um)      Orient
+====================== ========== ================== ======
+Strips S0, S3          2P 512x32  533.28 / 1298.88,  R0
+                                  464.94
+Strips S1, S4          2P 512x32  same x, 687.96     MX
+Strips S2, S5          2P 512x32  same x, 1262.52    R0
+Delay line 0           1P 512x32  533.28, 1485.54    MX
+Queue                  1P 256x64  989.76, 1485.54    MX
+Table, delay lines 1   1P 512x32  533.28 / 960.00 /  R0
+and 2                             1386.72, 1939.14
+====================== ========== ================== ======
+
+``make macros-fails`` reads the placed DEF with copies of the kit's macro views and runs the
+script on two derivatives. With strips 300 um tall it stops at ``channel B is only 112.6 um
+high, under its 150 um``, and with single-port 512x32 memories 560 um wide at ``the top
+front-end row ends at 1780.00 um, past the notch at 1421.64 um``. The target passes only when
+both stop with their message.
+
 Supply pads
 -----------
 
