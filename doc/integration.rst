@@ -63,7 +63,10 @@ Pins
 
 The table lists every pad in ring order: the west side from bottom to top, the south side from
 left to right, the east side from bottom to top and the north side from left to right. The
-centre is that of the bond pad. Inputs use ``sg13g2_IOPadIn``, the report bus 16 mA outputs,
+centre is that of the bond pad. The same list, with each pad's position in that order and its
+instance name, is in ``doc/pinout.csv``, which ``make pinout`` writes from the routed layout.
+``make pinout-check`` reads the routed layout again and fails when a pad in it has moved or been
+renamed against that file, or when this table differs from the file in any row. Inputs use ``sg13g2_IOPadIn``, the report bus 16 mA outputs,
 ``scan_out`` 4 mA outputs and ``tdo`` a 16 mA tri-state output.
 
 ====== =========== ============ ====== ======================

@@ -160,3 +160,4 @@ include flow/route.mk
 include flow/scan.mk
 include flow/handoff.mk
 include flow/drop.mk
+include flow/pinout.mk
