@@ -17,7 +17,7 @@ ROUTE_MAKE = taskset -c $(ROUTE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOM
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(ROUTE_THREADS)
 
-.PHONY: cts grt route gds route-picture clock-check
+.PHONY: cts grt route gds route-picture units-picture clock-check
 
 # Hash one section of the settings
 # A stage restarts when its own section of flow/config.mk changes, not on every edit of the file.
@@ -127,6 +127,17 @@ route-picture: $(FINAL_DIR)/courser_chip.def
 		openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/route_picture.log 2>&1 \
 		|| { tail -20 $(FINAL_DIR)/route_picture.log; false; }
 	@tail -1 $(FINAL_DIR)/route_picture.log
+
+# Draw the README's floorplan picture, with the registers coloured by unit
+PICTURE_UNITS_DEF = $(FINAL_DIR)/courser_chip.def
+
+units-picture:
+	@test -f $(PICTURE_UNITS_DEF) || { echo "units-picture: $(PICTURE_UNITS_DEF) is missing" >&2; exit 1; }
+	@mkdir -p build/picture
+	klayout -zz -r flow/picture_units.py -rd def_file=$(PICTURE_UNITS_DEF) -rd lefs="$(HANDOFF_LEFS)" \
+		-rd png=$(CURDIR)/doc/layout_units.png > build/picture/units.log 2>&1 \
+		|| { tail -20 build/picture/units.log; exit 1; }
+	@cat build/picture/units.log
 
 # Check the clock arrivals of the routed chip on the sign-off's slow-corner parasitics
 # The plan's window for the SRAMs' lead is checked, and insertion delay and skew are reported.
