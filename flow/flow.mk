@@ -128,5 +128,6 @@ placed-report:
 		|| { tail -20 $(FLOW_REPORTS)/placed_picture.log; false; }
 include flow/route.mk
 include flow/scan.mk
+include flow/tester.mk
 include flow/handoff.mk
 include flow/drop.mk
