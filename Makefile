@@ -107,10 +107,10 @@ ci:
 # The project's own checks of the final layout follow, each run even when one before it fails:
 # utilization and floorplan rules, the chains and their shift, the two-pulse capture against the
 # placed netlist, the four-state simulation after reset, the drop in the scan-shift and BIST
-# workloads, the clock arrivals, and the replay of the tester's TAP sequence. The target
+# workloads, the clock arrivals, and the replay of the tester's TAP and scan sequences. The target
 # fails if the sign-off or any of them does.
 # SIGNOFF_FLAGS passes options to the sign-off, such as --record to renew runs/signoff.csv.
-SIGNOFF_OWN_CHECKS := check-floorplan scan-final scan-capture xsim-final drop clock-check tap-replay
+SIGNOFF_OWN_CHECKS := check-floorplan scan-final scan-capture xsim-final drop clock-check tap-replay scan-replay
 
 signoff: $(NETLIST) gds
 	-$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/courser_chip

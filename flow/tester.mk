@@ -1,6 +1,7 @@
 # Courser-CSD tester sequences
 
 TAP_SEQUENCE := tester/tap_sequence.txt
+SCAN_SEQUENCE := tester/scan_sequence.txt
 TESTER_NETLIST = $(FINAL_DIR)/courser_chip.v
 TESTER_DIR := build/tester
 TESTER_THREADS ?= 2
@@ -13,23 +14,26 @@ REPLAY_DIR = $(TESTER_DIR)/tap
 REPLAY_ARGS =
 REPLAY_VERDICT = TAP REPLAY
 
-.PHONY: tester-files tester-files-check tap-replay tap-replay-fails tester-replay
+.PHONY: tester-files tester-files-check tap-replay tap-replay-fails scan-replay scan-replay-fails tester-replay
 
-tester-files tester-files-check tap-replay tap-replay-fails tester-replay: \
+tester-files tester-files-check tap-replay tap-replay-fails scan-replay scan-replay-fails tester-replay: \
 	THREADS = $(TESTER_THREADS)
 
-# Write the sequence from its generator
+# Write both sequences from their generators
 tester-files:
 	python3 scripts/tester_tap.py $(TAP_SEQUENCE)
+	python3 scripts/tester_scan.py $(SCAN_MAP) $(SCAN_SEQUENCE)
 
-# Fail when the committed sequence differs from what its generator writes now
+# Fail when a committed sequence differs from what its generator writes now
 tester-files-check:
 	@mkdir -p $(TESTER_DIR)/fresh
 	python3 scripts/tester_tap.py $(TESTER_DIR)/fresh/tap_sequence.txt
+	python3 scripts/tester_scan.py $(SCAN_MAP) $(TESTER_DIR)/fresh/scan_sequence.txt
 	@stale=""; \
 	cmp -s $(TESTER_DIR)/fresh/tap_sequence.txt $(TAP_SEQUENCE) || stale="$$stale $(TAP_SEQUENCE)"; \
+	cmp -s $(TESTER_DIR)/fresh/scan_sequence.txt $(SCAN_SEQUENCE) || stale="$$stale $(SCAN_SEQUENCE)"; \
 	if [ -n "$$stale" ]; then echo "tester-files-check: stale:$$stale, run make tester-files" >&2; exit 1; fi; \
-	echo "tester-files-check: the sequence matches its generator"
+	echo "tester-files-check: both sequences match their generators"
 
 # Replay one sequence on a netlist with the kit's cell models and the project's SRAM and pad models
 # The run passes only on exit 0 together with the PASS line.
@@ -49,6 +53,12 @@ tester-replay:
 # Replay the TAP sequence on the routed netlist
 tap-replay: tester-files-check
 	$(MAKE) --no-print-directory tester-replay TESTER_NETLIST=$(TESTER_NETLIST) THREADS=$(THREADS)
+
+# Replay the scan flush on the routed netlist
+scan-replay: tester-files-check
+	$(MAKE) --no-print-directory tester-replay TESTER_NETLIST=$(TESTER_NETLIST) THREADS=$(THREADS) \
+		REPLAY_TOP=scan_replay_tb REPLAY_SEQUENCE=$(SCAN_SEQUENCE) REPLAY_DIR=$(TESTER_DIR)/scan \
+		REPLAY_VERDICT='SCAN REPLAY'
 
 # Show a replay that must fail, and where
 # $(1) is the run's folder, $(2) what it replays, and $(3) the make settings of the run.
@@ -82,3 +92,22 @@ tap-replay-fails:
 	grep -q '^tap_replay: MISMATCH cycle [0-9]*, bist_status: tdo 1, expected 0' \
 		$(TESTER_DIR)/cases/tap_sram_fault/sim.log
 	grep -q 'TAP REPLAY FAIL: 1 of' $(TESTER_DIR)/cases/tap_sram_fault/sim.log
+
+# Show the scan replay failing with trst_n held low and on one flipped bit
+# With trst_n low the TAP's flops stay in reset, so only the chain that holds them fails.
+scan-replay-fails:
+	@mkdir -p $(TESTER_DIR)/cases
+	awk '/^#/ { print; next } { $$6 = 0; print }' $(SCAN_SEQUENCE) > $(TESTER_DIR)/cases/scan_trst_low.txt
+	$(call replay_expect_fail,$(TESTER_DIR)/cases/scan_trst_low,the flush with trst_n low,\
+		REPLAY_TOP=scan_replay_tb REPLAY_VERDICT='SCAN REPLAY' \
+		REPLAY_SEQUENCE=$(TESTER_DIR)/cases/scan_trst_low.txt)
+	grep '^scan_replay: chain [0-9]: [1-9]' $(TESTER_DIR)/cases/scan_trst_low/sim.log
+	test $$(grep -c '^scan_replay: chain [0-9]: [1-9]' $(TESTER_DIR)/cases/scan_trst_low/sim.log) = 1
+	grep -q 'SCAN REPLAY FAIL' $(TESTER_DIR)/cases/scan_trst_low/sim.log
+	awk '!/^#/ && $$1 == 1500 { $$8 = substr($$8, 1, 7) (1 - substr($$8, 8, 1)) } { print }' $(SCAN_SEQUENCE) \
+		> $(TESTER_DIR)/cases/scan_flipped.txt
+	$(call replay_expect_fail,$(TESTER_DIR)/cases/scan_flipped,the flush with a flipped bit,\
+		REPLAY_TOP=scan_replay_tb REPLAY_VERDICT='SCAN REPLAY' \
+		REPLAY_SEQUENCE=$(TESTER_DIR)/cases/scan_flipped.txt)
+	grep -q '^scan_replay: MISMATCH cycle 1500, chain 0' $(TESTER_DIR)/cases/scan_flipped/sim.log
+	grep -q 'SCAN REPLAY FAIL: 1 of' $(TESTER_DIR)/cases/scan_flipped/sim.log
