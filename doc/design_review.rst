@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed twice before design work, each time by reading the requirements and the
 plan and working concrete cases through them. The first review gave findings R1 to R8, the second
-S1 to S6. Every finding below holds for the plan as it was. The table gives the failing case, the
+S1 to S6. The restart, tracker and BIST changes were reviewed the same way afterwards, and gave
+T1 to T6. Every finding below holds for the plan as it was. The table gives the failing case, the
 change made, and the test or run that covers it. A cover marked *not run yet* names a check that
 has not been run.
 
@@ -144,3 +145,15 @@ has not been run.
      - There is no clear. Lazy restarts (R1) make every channel start from an empty window
        without writing any SRAM, so reset draws no more than functional use.
      - Four-state simulation after reset (``make xsim``) and the sign-off's functional drop run.
+   * - T6
+     - The level of ``trst_n`` during scan shift and capture is not stated. A tester that holds
+       ``trst_n`` low to park the TAP holds the TAP's 49 flops on chain 2 in reset, and the chain
+       test fails on a good part.
+     - medium
+     - The interface and the plan's tester sequence state that ``trst_n`` stays high through shift
+       and capture, as ``rst_n`` and ``smp_rst_n`` do, and why. The scan testbenches, which had
+       held all three resets at 1 without saying so, now tie them to 1 as nets, and the tester's
+       scan flush holds them at 1. No RTL change.
+     - ``make scan-replay`` (the tester's flush on the routed netlist). ``make scan-replay-fails``
+       runs the same flush with ``trst_n`` low, and 590 of the 1,180 compared bits of chain 2 fail,
+       on no other chain.

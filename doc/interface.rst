@@ -329,6 +329,11 @@ window, and no memory content is used before it is written. After ``rst_n`` the 
 carries a restart record of cause 0. ``trst_n`` must be released with ``tms`` high, as the JTAG
 standard requires. The TAP then follows ``tms`` from the first rising edge of ``tck``.
 
+While ``test_mode`` is 1, hold ``rst_n``, ``smp_rst_n`` and ``trst_n`` high through scan shift and
+capture. In test mode ``rst_n`` and ``smp_rst_n`` reach the flops straight from their pins, and
+``trst_n`` always resets the TAP's flops directly. Those flops are on the scan chains, so with
+``trst_n`` low they hold their reset values and the chain that holds them no longer shifts.
+
 JTAG TAP
 --------
 

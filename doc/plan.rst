@@ -242,6 +242,15 @@ Because the launch comes from a functional edge with ``scan_en`` already low, ev
 the two pulses is the functional path, timed in the ``capture`` mode at the functional period.
 ``rst_n`` and ``smp_rst_n`` stay high through shift and capture. In test mode they reach the flops
 straight from their pins, so they are pulsed only between patterns, with the clocks stopped.
+``trst_n`` also stays high through shift and capture. The TAP's flops are on the chains and
+``trst_n`` resets them directly, so a tester that parks the TAP with ``trst_n`` low holds those
+flops in reset, and the chain test fails on a good part.
+
+The tester gets a chain flush (0011 repeated through every chain, with the expected ``scan_out``
+on each shift cycle) to show that every chain shifts end to end. The capture patterns that the
+project simulates are random, 300 for each clock domain, and no ATPG was run, so they carry no
+fault-coverage figure. They show the capture sequence and compare the routed netlist with the
+placed one, and they are not part of the tester's files.
 
 The BIST runs March C- through the SRAMs' BIST ports in four groups, so that no more than about
 18.5 mW of SRAM load is active at once, in 28,160 core cycles. The TAP sequence for the tester is:
