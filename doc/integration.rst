@@ -202,9 +202,10 @@ lists each flop's chain, position, clock and edge, and its lockup latches, and `
 writes it again from the layout's chain report. The tester's shift and capture sequence is in the
 Courser-CSD specification, section "Test". In short, the tester shifts at 25 MHz on all clocks with
 ``test_mode`` and ``scan_en`` at 1, then sets ``scan_en`` to 0, waits 200 ns and gives two pulses
-of one domain's clock at its functional period. ``scan_out`` is held low whenever ``scan_en`` is
-low, and ``tdo`` is never driven while ``test_mode`` is 1. Tie ``test_mode`` and ``scan_en`` low in
-the application.
+of one domain's clock at its functional period. ``rst_n``, ``smp_rst_n`` and ``trst_n`` stay high
+throughout, because ``trst_n`` resets the TAP's chain flops directly. ``scan_out`` is held low
+whenever ``scan_en`` is low, and ``tdo`` is never driven while ``test_mode`` is 1. Tie
+``test_mode`` and ``scan_en`` low in the application.
 
 The SRAMs are tested by their BIST through the JTAG TAP, with ``test_mode`` at 0:
 
@@ -217,6 +218,57 @@ The SRAMs are tested by their BIST through the JTAG TAP, with ``test_mode`` at 0
    load the table again, because the SRAMs now hold test patterns.
 
 IDCODE (0x1) reads 0x1C5D0001, which is also a quick check of the JTAG path on the board.
+
+Tester files
+~~~~~~~~~~~~
+
+Two files in ``tester/`` hold what a tester replays cycle by cycle, the TAP sequence
+(``tap_sequence.txt``) and a scan chain flush (``scan_sequence.txt``). Both are generated, by
+``scripts/tester_tap.py`` and by ``scripts/tester_scan.py`` from the scan chain map, and ``make
+tester-files`` writes them again. Write them again whenever the chain map changes. Each line is one
+cycle, with its fields separated by spaces. Lines that begin with ``#`` are comments, and the last
+one gives the number of cycles and of compared bits. Keep ``smp_tag`` at 0xF and the inputs that
+no column names at 0, except ``tms``, which stays at 1 in the flush.
+
+The TAP sequence has 2,783 cycles of ``tck`` at 100 ns, with 147 compared ``tdo`` bits. ``clk``
+runs free at 118 MHz and ``smp_clk`` at 40 MHz from before the first line. The sequence resets
+the chip and the TAP, reads IDCODE after a ``trst_n`` reset and after five ``tms`` ones, returns a
+16-bit pattern through BYPASS one cycle late, and runs the BIST as listed above. The BIST wait is
+2,543 ``tck`` cycles, that is 30,000 ``clk`` cycles at 8.474 ns. Lengthen it in proportion if
+``clk`` runs slower.
+
+=================================== =============================================================
+Column                              Content
+=================================== =============================================================
+cycle                               Cycle number from 0
+trst_n, tms, tdi                    Driven when ``tck`` falls, at 0 ns of the cycle
+tdo                                 Expected value, strobed at 45 ns, before ``tck`` rises at 50 ns
+mask                                1 where ``tdo`` is compared, 0 where it is not driven or may
+                                    change (``tdo`` then reads 0 in the file)
+test_mode, scan_en, rst_n,          Levels held through the cycle
+smp_rst_n
+step                                Name of the step, such as ``bypass`` or ``bist_status``
+=================================== =============================================================
+
+The flush shifts 0011 repeated into every chain for twice the longest chain, 2,360 cycles at
+25 MHz, and compares 9,444 ``scan_out`` bits. Chain n starts n bits into the pattern, so
+neighbouring chains carry different sequences. Apply the first line's levels at least 200 ns
+before its first clock edge.
+
+=================================== =============================================================
+Column                              Content
+=================================== =============================================================
+cycle                               Cycle number from 0
+test_mode, scan_en, rst_n,          Levels held through the cycle, all 1
+smp_rst_n, trst_n
+scan_in[7:0]                        Driven at 0 ns of the cycle, chain 7 first
+scan_out[7:0]                       Expected values, strobed at 8 ns, chain 7 first
+mask[7:0]                           1 where that chain's ``scan_out`` is compared
+=================================== =============================================================
+
+``clk``, ``smp_clk`` and ``tck`` are high from 10 to 30 ns of every flush cycle. ``make
+tap-replay`` and ``make scan-replay`` replay the files on the routed netlist and fail when a file
+differs from what its generator writes.
 
 Hand-off views
 --------------
