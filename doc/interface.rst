@@ -164,10 +164,18 @@ terms are formed:
 * d0 = y(2h + 1) - G(y(2h - 255))
 
 where ``G(v) = rnd15(g v)`` for each of I and Q, and g is ``DECAY``. The oldest pair counts as zero
-while fewer than 128 pairs have been written since the channel's last restart. The pair is then
-written over the oldest, and a hop (c, h, d1, d0) is ready. While ``RUN`` is 0 the hop count and
-the chirp counts still advance, and nothing else happens. The even sample is kept in either case,
-so a pair whose odd sample arrives after ``RUN`` is set is used whole.
+while fewer than 128 pairs have been written since the channel's last restart, because every
+restart clears that count. The pair is then written over the oldest, and a hop (c, h, d1, d0) is
+ready. While ``RUN`` is 0 the hop count and the chirp counts still advance, and nothing else
+happens.
+
+A pair is used only when both of its samples arrive while the engine runs, with no restart of all
+channels between them. An even sample that is held when ``RUN`` is set is dropped, because it may
+have been dechirped while the table was being loaded or held BIST patterns. Its pair advances the
+hop count, forms no hop and does not count toward the fill. A lost-hop restart keeps the held even
+sample. A sample's chirp read sees every table write whose end word came before the sample on the
+bus, and since the table takes writes only while the engine is stopped, every pair that the engine
+uses was dechirped with the table that its passes run on.
 
 Bin update
 ~~~~~~~~~~
@@ -236,14 +244,21 @@ Restarts and lost hops
 
 Only one hop per channel can wait for its pass. A pair that completes while the channel's previous
 hop still waits is lost: a lost-hop record is issued, ``LOST_HOPS`` increments, the waiting hop is
-discarded, and the channel restarts. A restart empties the channel's window: its next pass starts
-from zero bins, its oldest pairs count as zero until 128 new pairs are written, and its tracker is
-set to ARMED. A lost-hop restart keeps the chirp counts, the pair parity and the hop count, so the
-time base runs on, and the hop count also counts lost pairs.
+discarded, and the channel restarts. A restart empties the channel's window: the first pass of the
+new window starts from zero bins, its oldest pairs count as zero until 128 new pairs are written,
+and its tracker is set to ARMED. A lost-hop restart keeps the chirp counts, the pair parity and the
+hop count, so the time base runs on, and the hop count also counts lost pairs.
+
+The new window holds the pairs that complete after the restart. After a lost hop these are the
+pairs that follow the lost one. After a restart of all channels they are the pairs whose odd
+sample arrives after the end word of the write that set ``RUN``, or after the link left reset.
 
 A pass of the channel that started before the restart still completes, and its peak reaches the
 tracker before the restart sets it to ARMED. Only a link reset or a BIST run aborts a pass.
-Likewise, hops that are ready when ``RUN`` is cleared are still passed.
+Likewise, hops that are ready when ``RUN`` is cleared are still passed, even when ``RUN`` is set
+again before their passes start. A hop that waits for its pass when its channel restarts for any
+cause but its own lost hop belongs to the old window: it is passed on the old bins, and its peak
+reaches the tracker before the restart does, as if it had been passed before the restart.
 
 ======================= ======== =========== ==================================================
 Event                   Channels Cause field Also
@@ -400,4 +415,8 @@ Bin strips                        Port A reads and port B writes of one pass nev
                                   channel's next pass starts at least 64 cycles later.
 Register write and readback       Served in packet order, so a readback after a write returns
                                   the new value.
+Sample and a write of RUN         A sample that arrives before the header of a CONTROL write that
+                                  changes ``RUN`` is taken with the old value, and one after its
+                                  end word with the new value. A sample placed between the words
+                                  of that packet may be taken with either.
 ================================= =============================================================

@@ -103,9 +103,11 @@ Restarts
 
 Nothing in the SRAMs is valid after power-up, after BIST, or for a channel that lost a hop.
 Instead of clearing the macros, every channel carries a ``fresh`` flag and a fill count. The first
-pass after a restart takes zero for every bin it reads, and the pass setup takes zero for the
-oldest pair until 128 pairs have been written since the restart. Zero state is the exact
-transform of an empty window, so the recursion is exact from the first hop. A restart therefore
+pass of the new window takes zero for every bin it reads, and the pass setup takes zero for the
+oldest pair until 128 pairs have been written since the restart, because every restart clears the
+fill count. Zero state is the exact transform of an empty window, so the recursion is exact from
+the first hop. A hop that still waits for its pass at the restart belongs to the old window and is
+passed on its bins first. A restart therefore
 costs no SRAM cycle and no power, and the sample port is open as soon as the resets are released.
 
 Clocks, resets and modes

@@ -125,19 +125,33 @@ table_mem
   register. Grants a twiddle read only when no other request takes the port.
 
 delay_line
-  The three delay-line SRAMs and the pass setup: per channel the waiting even sample, the hop count
-  and the fill count (pairs since the last restart, up to 128). Forms d1 and d0 on each completed
-  pair and offers the hop (channel, hop, d1, d0) to the scheduler.
+  y_valid, y_channel[3:0], y_parity, y_re[7:0], y_im[7:0] (from dechirp); run, decay[14:0];
+  link_hold, restart_all (from cfg_decoder) and hop_lost (from hop_sched, with hop_channel naming
+  the refused hop's channel); the BIST bus -> hop_valid, hop_channel[3:0], hop_count[19:0],
+  hop_d1_re, hop_d1_im, hop_d0_re, hop_d0_im (9 bits each), fail[2:0]. The three delay-line SRAMs
+  and the pass setup: per channel the waiting even sample, the hop count and the fill count (pairs
+  since the last restart, up to 128). Forms d1 and d0 on each completed pair and offers the hop to
+  the scheduler four cycles after the pair leaves the setup queue.
+
+  Every restart clears the fill count: ``restart_all`` and ``link_hold`` those of all channels, and
+  ``hop_lost`` that of the refused hop's channel in the cycle in which the scheduler refuses it. A
+  pair that leaves the setup queue in that cycle or later counts as the first of the new window, so
+  its oldest pair is taken as zero. ``restart_all`` and ``link_hold`` also drop every held even
+  sample, and a pair whose even sample was dropped advances the hop count but is not queued.
 
 hop_sched
   The ready queue (up to 12 hops, FIFO order), lost-hop detection and restart, per-channel
   ``fresh`` flags, and the bin issue: one issue slot per cycle, index t from 0 to BPL-1, skipped
   when the table port is taken. Sends lost_valid, lost_channel, lost_hop to cfg_decoder and
-  restart_mask[11:0] (pulse) to peak_detect. ``restart_all`` restarts every channel, ``link_hold``
-  and ``bist_active`` empty the queue and abort the pass. A restart reaches peak_detect only after
-  the first bin of a pass that started before it, so that pass is counted ahead of the restart. The
-  twiddle read of a slot is issued one cycle before its strip read, and the scheduler forms the
-  twiddle's sum and difference and moves the twiddle, d1 and d0 to the lanes.
+  restart_mask[11:0] (pulse) to peak_detect, and hop_lost (pulse) to delay_line. ``restart_all``
+  restarts every channel, ``link_hold`` and ``bist_active`` empty the queue and abort the pass. A
+  restart reaches peak_detect only after the first bin of a pass that started before it, so that
+  pass is counted ahead of the restart. A hop that waits when its channel restarts, or is offered
+  in that cycle, keeps the ``fresh`` flag that it was queued with, so it is passed in the old
+  window. Unless the restart is that channel's lost hop, the channel's restart is also held until
+  the first bin of that hop's pass. The twiddle read of a slot is issued one cycle before its strip
+  read, and the scheduler forms the twiddle's sum and difference and moves the twiddle, d1 and d0
+  to the lanes.
 
 bin_store
   The six strips and the lane-to-strip map: lane q of channel c keeps its bins in strip
