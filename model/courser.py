@@ -214,6 +214,7 @@ class Channel:
         self.parity = 0
         self.hop = 0
         self.even = (0, 0)
+        self.even_kept = False
         self.last_hop_ready = False
 
     def restart(self):
@@ -293,8 +294,10 @@ class Courser:
         return value
 
     def restart_all(self, cause):
+        # Drop the even samples held now, which may have been dechirped during a table load
         for channel in self.channels:
             channel.restart()
+            channel.even_kept = False
         self.records.append(restart_record(ALL_CHANNELS, 0, cause, self.count(REG_RESTARTS)))
 
     def lose_pair(self, channel, hop):
@@ -401,12 +404,13 @@ class Courser:
 
         if channel.parity == 0:
             channel.even = (yi, yq)
+            channel.even_kept = True
             channel.parity = 1
             return
         channel.parity = 0
         hop = channel.hop
         channel.hop += 1
-        if self.run:
+        if self.run and channel.even_kept:
             self.complete_pair(channel, hop, channel.even + (yi, yq))
         else:
             channel.last_hop_ready = False

@@ -201,62 +201,73 @@ def case_tones(rng):
     return stimulus, records, notes
 
 
-def case_losthop(rng):
-    channel = 5
-    length = 400
-    burst_pair = 10
-    lost_hop = burst_pair + 2
-    arrival = 2 * (lost_hop + 1) + 77
-    signal = preamble(length, arrival, 40) + noise(rng, length, 4.0)
-    stimulus = Stimulus()
-    stimulus.configure([12] * cm.CHANNELS)
-    start = stimulus.cycle
-    stimulus.stream(start, channel, signal[:2 * burst_pair])
-
-    # Send three pairs with no idle word between them
-    burst = [cm.sample_word(channel, int(i), int(q))
-             for i, q in zip(*quantize(signal[2 * burst_pair:2 * lost_hop + 2]))]
-    burst_cycle = sample_cycle(start, 2 * burst_pair)
-    stimulus.at(burst_cycle, burst)
-    resume = sample_cycle(burst_cycle + 5, 1) - sample_cycle(0, 2 * lost_hop + 2)
-    stimulus.stream(resume, channel, signal, first=2 * lost_hop + 2)
-    stimulus.flush()
-    model, records = run_model(stimulus, lost=[(channel, lost_hop)])
-    check_arrivals("losthop", records, {channel: arrival})
-    notes = (f"Channel {channel} alone, {length} samples at {RATE_SPS / 1e3:.0f} kS/s with pairs "
-             f"{burst_pair} to {lost_hop} sent back to back. Pair {lost_hop} is lost. A preamble "
-             f"of amplitude 40 starts at sample {arrival}, noise sigma 4, threshold 12.")
-    return stimulus, records, notes
-
-
 def case_restart_run(rng):
-    length = 460
-    channels = {2: 160, 9: 60}
-    stop_sample = 120
-    start_sample = 150
-    signals = {c: preamble(length, s, 30) + noise(rng, length, 6.0) for c, s in channels.items()}
+    length = 840
+    stop_pair = 140
+    stop_sample = 2 * stop_pair + 1
+    strong = 10
+    weak = stop_sample + 4
+    across = 7
+    losing = 5
+    burst_pair = 270
+    lost_hop = burst_pair + 2
+    losing_first = 2 * (stop_pair + 5)
+    losing_second = 2 * (lost_hop + 1) + 5
+    starts = {2: [300], across: [200], 9: [strong, weak], losing: [losing_second]}
+    signals = {c: noise(rng, length, 6.0) for c in range(cm.CHANNELS)}
+
+    # Strong preambles fill the windows before each restart and end with it, and weaker ones at
+    # other arrivals follow. Channel 5's strong one gives no record, because the loss comes first. Oldest pairs not taken as zero after a restart would leave the strong
+    # preamble's transform, times -g, above the weak one.
+    signals[9] = signals[9] + preamble(length, strong, 100, chirps=(weak - strong) / CHIRP_LENGTH)
+    signals[9] = signals[9] + preamble(length, weak, 30)
+    ending = (2 * (lost_hop + 1) - losing_first) / CHIRP_LENGTH
+    signals[losing] = signals[losing] + preamble(length, losing_first, 100, chirps=ending)
+    signals[losing] = signals[losing] + preamble(length, losing_second, 30)
+    signals[2] = signals[2] + preamble(length, starts[2][0], 30)
+    signals[across] = signals[across] + preamble(length, starts[across][0], 30)
+
+    # Channel 7 runs half a sample behind the others. Channel 5 runs a fifth of a sample ahead of
+    # them, where the passes of their pairs have ended, so that its burst finds the engine idle.
+    phases = {across: 0.5, losing: 0.8}
     stimulus = Stimulus()
     stimulus.configure([12] * cm.CHANNELS)
     start = stimulus.cycle
     for channel, signal in signals.items():
-        phase = 0.5 if channel == 9 else 0.0
-        stimulus.stream(start, channel, signal, phase=phase)
+        if channel == losing:
+            continue
+        stimulus.stream(start, channel, signal, phase=phases.get(channel, 0.0))
+    stimulus.stream(start, losing, signals[losing][:2 * burst_pair], phase=phases[losing])
+
+    # Send three pairs of channel 5 with no idle word between them, once its fill is at 128
+    burst = [cm.sample_word(losing, int(i), int(q))
+             for i, q in zip(*quantize(signals[losing][2 * burst_pair:2 * lost_hop + 2]))]
+    stimulus.at(sample_cycle(start, 2 * burst_pair, phases[losing]), burst)
+    stimulus.stream(start, losing, signals[losing], phase=phases[losing], first=2 * lost_hop + 2)
 
     # Overwrite the twiddle of channel 2's bin while running, which must be discarded
-    bin_index = (-channels[2]) % 256
+    bin_index = (-starts[2][0]) % 256
     stimulus.at(sample_cycle(start, 39, 0.75), cm.table_write(bin_index % 64, 0))
 
-    # Stop and start the engine between the pairs of both channels, well away from any pass
-    stimulus.at(sample_cycle(start, stop_sample - 1, 0.75), cm.register_write(cm.REG_CONTROL, 0))
-    stimulus.at(sample_cycle(start, start_sample - 1, 0.75), cm.register_write(cm.REG_CONTROL, 1))
+    # Clear and set RUN right after the odd samples of ten channels, so that nine of their hops
+    # still wait for their passes when RUN is set. Channel 7 has its even sample before and its odd
+    # sample after.
+    stimulus.at(sample_cycle(start, stop_sample, 0.05), cm.register_write(cm.REG_CONTROL, 0))
+    stimulus.at(sample_cycle(start, stop_sample, 0.05), cm.register_write(cm.REG_CONTROL, 1))
     stimulus.flush()
-    model, records = run_model(stimulus)
-    check_arrivals("restart_run", records, channels)
-    notes = (f"Channels 2 and 9, {length} samples at {RATE_SPS / 1e3:.0f} kS/s, preambles of "
-             f"amplitude 30 at samples {channels[2]} and {channels[9]}, noise sigma 6, threshold 12. "
-             f"A write of table word {bin_index % 64} before sample 40 is discarded. RUN is cleared "
-             f"before sample {stop_sample} and set before sample {start_sample}, which restarts "
-             f"channel 9 in the middle of its preamble.")
+    model, records = run_model(stimulus, lost=[(losing, lost_hop)])
+    check_arrivals("restart_run", records, starts)
+    notes = (f"All channels, {length} samples at {RATE_SPS / 1e3:.0f} kS/s, noise sigma 6, threshold "
+             f"12. RUN is cleared and set again in back-to-back packets after sample {stop_sample}, "
+             f"when every fill is at 128 and nine channels have hops waiting. Channel 9 has a preamble "
+             f"of amplitude 100 at sample {strong} that ends just after that restart and one of "
+             f"amplitude 30 at sample {weak}. Channel 7, whose samples fall half a sample later, has "
+             f"the pair across the restart dropped and a preamble of amplitude 30 at sample "
+             f"{starts[across][0]}. Channel 5 sends pairs {burst_pair} to {lost_hop} back to back and "
+             f"loses pair {lost_hop} with its fill at 128. Its preamble of amplitude 100 at sample "
+             f"{losing_first} ends with the loss, and one of amplitude 30 starts at sample "
+             f"{losing_second}. Channel 2 has a preamble of amplitude 30 at sample {starts[2][0]}, and "
+             f"a write of table word {bin_index % 64} before sample 40 is discarded.")
     return stimulus, records, notes
 
 
@@ -292,7 +303,6 @@ def case_rearm(rng):
 CASES = {
     "workload": (case_workload, 1),
     "tones": (case_tones, 2),
-    "losthop": (case_losthop, 3),
     "restart_run": (case_restart_run, 4),
     "rearm": (case_rearm, 5),
 }

@@ -291,6 +291,27 @@ def test_lost_hop_restarts_channel():
     print(f"lost hop: detection at hop {found[0]['hop']}, bin {found[0]['bin']}")
 
 
+def test_even_sample_dropped_at_engine_start():
+    model = cm.Courser()
+    model.feed(configure())
+    channel = model.channels[3]
+    model.feed(interleave({3: np.full(6, 20)}))
+    assert model.passes == 3 and channel.fill == 3
+
+    # An even sample held when RUN is set forms no hop, and its pair still counts as a hop
+    model.feed(cm.register_write(cm.REG_CONTROL, 0))
+    model.feed([cm.sample_word(3, 20, 0)])
+    model.feed(cm.register_write(cm.REG_CONTROL, 1))
+    model.feed([cm.sample_word(3, 20, 0)])
+    assert model.passes == 3 and channel.hop == 4 and channel.fill == 0
+
+    # The next pair is the first of the new window
+    model.feed([cm.sample_word(3, 20, 0), cm.sample_word(3, 20, 0)])
+    assert model.passes == 4 and channel.hop == 5 and channel.fill == 1
+    assert not channel.fresh
+    print(f"engine start: pair 3 dropped, pair 4 passed with fill {channel.fill}")
+
+
 def test_link_reset_restarts_time_base():
     rng = np.random.default_rng(14)
     model = cm.Courser()
