@@ -7,6 +7,11 @@ S1 to S6. Every finding below holds for the plan as it was. The table gives the 
 change made, and the test or run that covers it. A cover marked *not run yet* names a check that
 has not been run.
 
+The restarts, tracker span, refinement, time base across lost hops and TAP reset changed the
+architecture after that, and were reviewed again in the same way, which gave T1 to T6. Each of
+these cases was then run on the design as it stood. Where a case did not hold, its row says so and
+gives what the run showed.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -25,8 +30,8 @@ has not been run.
        and a per-channel fill count makes the oldest pairs count as zero until 128 pairs are
        written. Table writes are discarded while ``RUN`` is 1. This replaces the plan's start-up
        clear of every macro (see S6).
-     - Testbench runs ``resets`` (``rst_n`` in mid-traffic, no false record), ``losthop`` and
-       ``config`` (table write while running). Four-state simulation after reset (``make xsim``
+     - Testbench runs ``resets`` (``rst_n`` in mid-traffic, no false record), ``restart_run``
+       (lost hop) and ``config`` (table write while running). Four-state simulation after reset (``make xsim``
        on the RTL and the routed netlist).
    * - R2
      - ``smp_rst_n`` at its minimum length in mid-traffic loses words while chirp phases, pair
@@ -116,7 +121,8 @@ has not been run.
      - medium
      - A lost-hop restart keeps chirp counts, pair parity and the hop count, the hop count also
        counts lost pairs, and the restart record carries a cause field.
-     - Testbench run ``losthop`` (detection after the restart at the right arrival and hop).
+     - Testbench run ``restart_run`` (detection after the lost hop at the right arrival and hop,
+       against the model).
    * - S4
      - Capture applies one pulse per domain after shift, so the launch edge is the last shift
        pulse and ``scan_en`` would have to settle within 8.474 ns. The required at-speed capture
@@ -144,3 +150,49 @@ has not been run.
      - There is no clear. Lazy restarts (R1) make every channel start from an empty window
        without writing any SRAM, so reset draws no more than functional use.
      - Four-state simulation after reset (``make xsim``) and the sign-off's functional drop run.
+   * - T1
+     - As the units page gave ``delay_line``'s ports, no restart reached the fill count, so after
+       a lost hop at fill 128, or a RUN toggle after 128 pairs, the new window's first 128 pairs
+       would subtract old pairs from zero bins. The RTL already cleared the fill on every restart,
+       so the fault was in the documents only, which also left open which window a pair in setup
+       at the restart belongs to.
+     - medium
+     - No RTL change. The units page lists the ports and says that every restart clears the fill,
+       and that a pair leaving the setup queue in the cycle of a lost hop or later is the new
+       window's first. The interface says which pairs the new window holds. Not handled: a pair of
+       the lost channel that enters setup before the loss is found still subtracts its oldest
+       pair. That needs two of its pairs within five cycles, which the sample bus gives only when a
+       FIFO pointer synchronizer resolves a cycle late, and it is not tested.
+     - Testbench run ``restart_run`` against the model: all channels restart on a RUN toggle
+       after 141 pairs, and channel 5 loses pair 272 at fill 128. A strong preamble ends at each
+       restart and a weak one at another arrival follows, and the model with the fill kept across
+       either restart gives a record at the strong preamble's arrival instead.
+   * - T2
+     - Samples arrive while the host loads the table with RUN at 0. An even sample dechirped with a
+       chirp word not yet written, or with BIST patterns, was held, and with its odd sample after
+       the RUN write the pair entered all 256 bins. In the four-state run with samples during the
+       table load the routed netlist's report pins went unknown 17 us after RUN.
+     - high
+     - ``delay_line`` drops every held even sample on ``restart_all`` and ``link_hold``, and the
+       pair advances the hop count but forms no hop and does not count toward the fill. The
+       interface says that a pair is used only when both samples arrive in one run of the engine,
+       which table writes a sample's chirp read sees, and which RUN value a sample inside the
+       CONTROL packet may take. The model drops the sample too.
+     - Four-state simulation with samples through the table load, then RUN, and no unknown at
+       the report pins: ``make xsim-final`` failed on the routed netlist before the change and
+       passed there without the samples. On the netlist of the changed RTL it is *not run yet*.
+       ``make xsim`` on the RTL passes before and after, since an unknown condition takes the else
+       branch there. Testbench run ``restart_run`` (channel 7's pair across the RUN toggle, against
+       the model). Model test of the dropped pair.
+   * - T5
+     - Hops of nine channels wait when RUN is cleared and set again in back-to-back packets. A
+       waiting hop does not run from zero bins as the case had it, since it keeps the ``fresh``
+       flag it was queued with, so the windows stay exact. But the restart rearmed the tracker
+       before the waiting hop's pass, so channel 9's old window, full of a strong preamble, began
+       a new span and was reported again at the old arrival instead of the weak preamble after it.
+     - medium
+     - ``hop_sched`` holds a channel's restart, other than its own lost hop, until the first bin of
+       the pass of the hop that waited at it, so that pass reaches the tracker first, as in the
+       model. Waiting hops are kept, not discarded, because hops that are ready when RUN is cleared
+       are still passed.
+     - Testbench run ``restart_run`` against the model (channel 9's second record).
