@@ -325,9 +325,31 @@ trst_n     1 tck period (100 ns)      Resets the TAP to Test-Logic-Reset with ID
 No port accepts a word while the logic behind it is in reset. After ``rst_n`` or ``smp_rst_n``
 rises, the sample bus accepts words from the 4th rising edge of ``smp_clk``. Words before that
 are dropped. The core needs no clearing time after reset: every channel starts with an empty
-window, and no memory content is used before it is written. After ``rst_n`` the report bus
-carries a restart record of cause 0. ``trst_n`` must be released with ``tms`` high, as the JTAG
-standard requires. The TAP then follows ``tms`` from the first rising edge of ``tck``.
+window, and no memory content is used before it is written. ``trst_n`` must be released with
+``tms`` high, as the JTAG standard requires. The TAP then follows ``tms`` from the first rising
+edge of ``tck``.
+
+The restart records that follow ``rst_n`` and ``smp_rst_n`` depend on the order in which they are
+released. The core side of the sample link is held in reset by either of them, and after
+``rst_n`` alone it is released on the same clk edge as the core, so it issues no cause-2 record.
+When ``smp_rst_n`` is still low after the core is released, the link stays closed, and its
+release restarts every channel once more. Both resets count as together when they are low at the
+same time. The table lists the restart records in order. Each is a restart of all channels
+(channel field 15, hop 0), and n is ``RESTARTS`` before the reset.
+
+===================================================================== =======================
+Resets                                                                Records (cause, count)
+===================================================================== =======================
+``rst_n`` alone                                                       (0, 1)
+``smp_rst_n`` alone                                                   (2, n + 1)
+Both, ``smp_rst_n`` released at least one clk period before ``rst_n`` (0, 1)
+Both, ``rst_n`` released at least one clk period before ``smp_rst_n`` (0, 1), then (2, 2)
+Both, released less than one clk period apart                         Either of the two above
+===================================================================== =======================
+
+``rst_n`` clears ``RUN``, so no cause-3 record follows it. A link reset leaves ``RUN`` as it was
+and issues no cause-3 record. The cause-0 record is dropped when a BIST run starts at the release
+of ``rst_n`` (see BIST).
 
 JTAG TAP
 --------

@@ -101,16 +101,18 @@ smp_link
   whenever one is present. The FIFO empties when either side is reset.
 
 cfg_decoder
-  word_valid, word_tag, word_data (tags 12 to 14 are used); link_hold (1 while the link is in
-  reset: aborts and counts an open packet); bist_start (pulse, clears RUN); engine_running,
-  bist_running, queue_full (for STATUS); lost_valid, lost_channel[3:0], lost_hop[19:0] (from the
-  scheduler); det_valid (a detection record was issued); record_drop (from the framer) ->
-  run, decay[14:0], threshold[12*16], table_wr_valid, table_wr_addr[8:0], table_wr_data[31:0],
-  table_discard (pulse), restart_all (one-cycle pulse on RUN rising and on link release),
-  lost_rec_valid + lost_rec[63:0], restart_rec_valid + restart_rec[63:0], rb_rec_valid +
-  rb_rec[63:0]. It holds every register and counter, and forms the restart, lost-hop and readback
-  records. The restart record of cause 0 is issued in the first cycle after reset, and that of a
-  lost hop one cycle after the lost-hop record.
+  word_valid, word_tag, word_data (tags 12 to 14 are used); link_hold (1 while the core side of the
+  link is in reset: aborts and counts an open packet); bist_start (pulse, clears RUN);
+  engine_running, bist_running, queue_full (for STATUS); lost_valid, lost_channel[3:0],
+  lost_hop[19:0] (from the scheduler); det_valid (a detection record was issued); record_drop (from
+  the framer) -> run, decay[14:0], threshold[12*16], table_wr_valid, table_wr_addr[8:0],
+  table_wr_data[31:0], table_discard (pulse), restart_all (one-cycle pulse on RUN rising and on a
+  fall of link_hold after the core reset has ended), lost_rec_valid + lost_rec[63:0],
+  restart_rec_valid + restart_rec[63:0], rb_rec_valid + rb_rec[63:0]. It holds every register and
+  counter, and forms the restart, lost-hop and readback records. A fall of link_hold in the cycle in
+  which the core reset ends gives no restart, so rst_n alone issues cause 0 only. The restart record
+  of cause 0 is issued in the first cycle after reset, and that of a lost hop one cycle after the
+  lost-hop record.
 
 chirp_gen
   Sample words (tags 0 to 11) with ``accept`` (0 while BIST runs or the link is held) -> a chirp
@@ -205,7 +207,9 @@ mbist_ctrl
 
 courser_core
   Every unit above, the reset synchronizers (core, link on each side), and the scan ports
-  (scan_in unused and scan_out tied low in the RTL).
+  (scan_in unused and scan_out tied low in the RTL). The core side of the link is reset by the AND
+  of the core reset and its own synchronized smp_rst_n, so rst_n holds the link too, and link_hold
+  is 1 while either is low.
 
 courser_chip
   The pad ring and courser_core (``u_core``). A one-bit port's pad is ``u_pad_<port>`` and a bus

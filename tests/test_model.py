@@ -313,6 +313,29 @@ def test_link_reset_restarts_time_base():
     print(f"link reset: detection at hop {found[0]['hop']}, bin {found[0]['bin']}")
 
 
+def test_reset_records_in_each_release_order():
+    # smp_rst_n released first: the core reset's record alone
+    model = cm.Courser()
+    assert model.records == [cm.restart_record(15, 0, cm.CAUSE_CORE_RESET, 1)]
+
+    # rst_n released first: the link's release restarts every channel again
+    model = cm.Courser()
+    model.link_reset()
+    assert model.records == [cm.restart_record(15, 0, cm.CAUSE_CORE_RESET, 1),
+                             cm.restart_record(15, 0, cm.CAUSE_LINK_RESET, 2)]
+
+    # A link reset alone keeps RUN and counts on from RESTARTS
+    model = cm.Courser()
+    model.feed(cm.register_write(cm.REG_CONTROL, 1))
+    model.link_reset()
+    records = model.feed(cm.readback(cm.REG_CONTROL) + cm.readback(cm.REG_RESTARTS))
+    assert records == [cm.restart_record(15, 0, cm.CAUSE_CORE_RESET, 1),
+                       cm.restart_record(15, 0, cm.CAUSE_ENGINE_START, 2),
+                       cm.restart_record(15, 0, cm.CAUSE_LINK_RESET, 3),
+                       cm.readback_record(cm.REG_CONTROL, 1),
+                       cm.readback_record(cm.REG_RESTARTS, 3)]
+
+
 def test_packets_and_registers():
     model = cm.Courser()
     words = configure()
