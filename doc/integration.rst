@@ -213,8 +213,8 @@ The SRAMs are tested by their BIST through the JTAG TAP, with ``test_mode`` at 0
 3. Wait 30,000 ``clk`` cycles.
 4. Load instruction BIST_STATUS (0x9) and shift out 12 bits until bit 0 (done) reads 1. Bits 11:1
    must then read 0.
-5. Shift a 0 into BIST_CTRL, so that the next release of ``rst_n`` does not start another run, and
-   load the table again, because the SRAMs now hold test patterns.
+5. Load the table again, because the SRAMs now hold test patterns. BIST_CTRL cleared itself when
+   done rose, so no later release of ``rst_n`` starts another run.
 
 IDCODE (0x1) reads 0x1C5D0001, which is also a quick check of the JTAG path on the board.
 

@@ -89,9 +89,10 @@ header, so it is counted once.
 
 A table write while ``CONTROL.RUN`` is 1, or while the engine still finishes the passes that
 were waiting when ``RUN`` was cleared (``STATUS`` bit 0), is well formed but discarded, and
-increments ``TABLE_DISCARDS``. A pass therefore never sees the table change under it. Wait for
-``STATUS`` bit 0 to read 0 before a table load. Table writes take effect in the order of their
-end words.
+increments ``TABLE_DISCARDS``. A pass therefore never sees the table change under it. A table
+write while a BIST run is in progress (``STATUS`` bit 1) is lost and not counted, because the BIST
+holds the table's port. Wait for ``STATUS`` bits 0 and 1 to read 0 before a table load. Table
+writes take effect in the order of their end words.
 
 Writes to a read-only or unmapped address, and readbacks of an unmapped address, are well formed.
 A write there does nothing. A readback there returns 0.
@@ -360,7 +361,7 @@ The TAP follows IEEE 1149.1, with a 4-bit instruction register that captures 0b0
 Instruction Code   Data register     Content
 =========== ====== ================= ============================================================
 IDCODE      0x1    32 bits           0x1C5D0001, selected after reset
-BIST_CTRL   0x8    1 bit             Update-DR with 1 starts a BIST run, with 0 clears the request
+BIST_CTRL   0x8    1 bit             The BIST request (see BIST), which it also captures
 BIST_STATUS 0x9    12 bits           Bit 0 done, bits 11:1 the fail bits of the SRAMs
 BYPASS      0xF    1 bit             Captures 0
 other       --     1 bit (bypass)    Captures 0
@@ -397,9 +398,29 @@ run the SRAMs hold test patterns, so load the table again and set ``RUN``. The w
 28,160 cycles plus the start and done synchronization, under the 50,000 that the specification
 allows (figure ``bist_cycles``).
 
-The BIST_CTRL bit is a TAP register, so ``trst_n`` clears it, while a run already started goes on
-to done. A bit that is still 1 when ``rst_n`` is released starts a new run, because the core sees
-it rise again. Shift 0 into BIST_CTRL after reading the status to avoid that.
+The BIST_CTRL bit holds the request. Update-DR with 1 sets it, and a run starts when the bit,
+synchronized to clk, rises while no run is in progress. The TAP clears the bit itself within three
+``tck`` periods after done rises, so it reads 1 from the Update-DR until the run is done and 0
+after it, and no later release of ``rst_n`` starts another run. You need not shift 0 into it.
+Other writes and resets act on the request as follows:
+
+* Update-DR with 0 clears the request. A run already started goes on to done.
+* ``trst_n`` clears the request, and a run already started goes on to done.
+* A 1 written while a run is in progress starts no second run and is cleared at that run's done.
+
+``rst_n`` aborts a run in progress. Its request is still set, so a new run starts at the release
+of ``rst_n``, and so does a request that is set while ``rst_n`` is low. Such a run starts a few
+clk cycles after the core leaves reset and empties the report queue, which drops the cause-0
+record (``RESTARTS`` still counts it). A host that boots inside the run sees the following:
+
+* Readbacks and register writes are served, and their records wait for the end of the run.
+* Table writes are lost, because the BIST holds the table's port, and are not counted in
+  ``TABLE_DISCARDS``.
+* A write of ``RUN`` from 0 to 1 takes effect, and its cause-3 record waits for the end of the
+  run. The engine then runs on the table that the run left.
+
+Read ``STATUS`` after every release of ``rst_n``, before the table load. Its readback record
+arrives only after a run started by the release has ended, and then shows bit 1 set.
 
 Where requests meet
 -------------------

@@ -246,4 +246,6 @@ straight from their pins, so they are pulsed only between patterns, with the clo
 The BIST runs March C- through the SRAMs' BIST ports in four groups, so that no more than about
 18.5 mW of SRAM load is active at once, in 28,160 core cycles. The TAP sequence for the tester is:
 load instruction BIST_CTRL (0x8) and shift 1 through Update-DR, wait 30,000 clk cycles, load
-BIST_STATUS (0x9), and shift 12 bits until bit 0 (done) reads 1. Bits 11:1 must then be 0.
+BIST_STATUS (0x9), and shift 12 bits until bit 0 (done) reads 1. Bits 11:1 must then be 0. The
+TAP clears BIST_CTRL when done rises, so the sequence leaves no request that a later release of
+``rst_n`` would start again.

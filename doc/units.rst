@@ -199,7 +199,9 @@ report_framer
 
 jtag_tap
   tck, trst_n (direct), tms, tdi, test_mode -> tdo, tdo_en; bist_start (tck level), bist_done
-  (clk, synchronized inside), bist_fail[10:0] (clk, read only while done is 1).
+  (clk, synchronized inside), bist_fail[10:0] (clk, read only while done is 1). bist_start is the
+  BIST_CTRL bit. It is cleared on the falling edge of tck after the synchronized done rises, unless
+  Update-DR sets it from 0 on that edge.
 
 mbist_ctrl
   bist_start (tck level, synchronized inside) -> the BIST bus, bist_running, bist_done, and the
