@@ -7,6 +7,9 @@ S1 to S6. Every finding below holds for the plan as it was. The table gives the 
 change made, and the test or run that covers it. A cover marked *not run yet* names a check that
 has not been run.
 
+The later changes to restarts, the tracker and BIST were reviewed again from the requirements and
+the plan, interface and units pages, which gave T1 to T6.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -144,3 +147,31 @@ has not been run.
      - There is no clear. Lazy restarts (R1) make every channel start from an empty window
        without writing any SRAM, so reset draws no more than functional use.
      - Four-state simulation after reset (``make xsim``) and the sign-off's functional drop run.
+   * - T3
+     - As the units page read, ``link_hold`` followed ``rst_n`` on its own, so ``rst_n`` alone
+       would give a cause-2 record after the cause-0 record. The records for ``rst_n`` and
+       ``smp_rst_n`` low together were not specified for either release order.
+     - low
+     - None in the RTL. The core side of the link is reset by both resets and leaves reset on the
+       same clk edge as the core after ``rst_n`` alone. The interface page now gives the record
+       sequence for each reset alone and for both in each release order, and the units page how
+       ``link_hold`` is formed.
+     - Testbench runs ``resets`` (seeds 1 and 2): each reset alone and both overlapping with either
+       released first, at the minimum lengths, and the release of ``rst_n`` swept from two clk
+       periods after that of ``smp_rst_n`` to two before, each against its exact record sequence
+       and ``RESTARTS``. Passed on the design as it stood.
+   * - T4
+     - The plan's tester sequence leaves BIST_CTRL at 1. The next release of ``rst_n`` starts a run
+       of 28,160 cycles that drops the cause-0 record with the report queue, loses the host's
+       table load and keeps its ``RUN`` write, so the engine then runs on the test patterns with no
+       counter showing why.
+     - high
+     - The TAP clears BIST_CTRL when the synchronized done rises, so no later release of ``rst_n``
+       starts a run (``jtag_tap`` only). A run still starts at the release when ``rst_n``
+       interrupts one, and the interface page states what the host then sees: the cause-0 record
+       is dropped, table writes are lost and not counted, and the other records wait for the end
+       of the run.
+     - Testbench run ``bist``: the tester's sequence without clearing BIST_CTRL, ``rst_n`` in the
+       middle of the run and again after it, then a table load, ``RUN`` and a detection at the
+       planted arrival. It failed on the design as it stood (a second run held the ``STATUS``
+       readback, dropped the cause-0 record and hid the detection) and passes with the change.
