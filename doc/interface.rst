@@ -413,7 +413,7 @@ of ``rst_n``, and so does a request that is set while ``rst_n`` is low. Such a r
 clk cycles after the core leaves reset and empties the report queue, which drops the cause-0
 record (``RESTARTS`` still counts it). A host that boots inside the run sees the following:
 
-* Readbacks and register writes are served, and their records wait for the end of the run.
+* Register writes and readbacks are served, and the readback records wait for the end of the run.
 * Table writes are lost, because the BIST holds the table's port, and are not counted in
   ``TABLE_DISCARDS``.
 * A write of ``RUN`` from 0 to 1 takes effect, and its cause-3 record waits for the end of the
