@@ -185,6 +185,34 @@ gives what the run showed.
        ``make xsim`` on the RTL passes before and after, since an unknown condition takes the else
        branch there. Testbench run ``restart_run`` (channel 7's pair across the RUN toggle, against
        the model). Model test of the dropped pair.
+   * - T3
+     - As the units page read, ``link_hold`` followed ``rst_n`` on its own, so ``rst_n`` alone
+       would give a cause-2 record after the cause-0 record. The records for ``rst_n`` and
+       ``smp_rst_n`` low together were not specified for either release order.
+     - low
+     - None in the RTL. The core side of the link is reset by both resets and leaves reset on the
+       same clk edge as the core after ``rst_n`` alone. The interface page now gives the record
+       sequence for each reset alone and for both in each release order, and the units page how
+       ``link_hold`` is formed.
+     - Testbench runs ``resets`` (seeds 1 and 2): each reset alone and both overlapping with either
+       released first, at the minimum lengths, and the release of ``rst_n`` swept from two clk
+       periods after that of ``smp_rst_n`` to two before, each against its exact record sequence
+       and ``RESTARTS``. Passed on the design as it stood.
+   * - T4
+     - The plan's tester sequence leaves BIST_CTRL at 1. The next release of ``rst_n`` starts a run
+       of 28,160 cycles that drops the cause-0 record with the report queue, loses the host's
+       table load and keeps its ``RUN`` write, so the engine then runs on the test patterns with no
+       counter showing why.
+     - high
+     - The TAP clears BIST_CTRL when the synchronized done rises, so no later release of ``rst_n``
+       starts a run (``jtag_tap`` only). A run still starts at the release when ``rst_n``
+       interrupts one, and the interface page states what the host then sees: the cause-0 record
+       is dropped, table writes are lost and not counted, and the other records wait for the end
+       of the run.
+     - Testbench run ``bist``: the tester's sequence without clearing BIST_CTRL, ``rst_n`` in the
+       middle of the run and again after it, then a table load, ``RUN`` and a detection at the
+       planted arrival. It failed on the design as it stood (a second run held the ``STATUS``
+       readback, dropped the cause-0 record and hid the detection) and passes with the change.
    * - T5
      - Hops of nine channels wait when RUN is cleared and set again in back-to-back packets. A
        waiting hop does not run from zero bins as the case had it, since it keeps the ``fresh``

@@ -89,9 +89,10 @@ header, so it is counted once.
 
 A table write while ``CONTROL.RUN`` is 1, or while the engine still finishes the passes that
 were waiting when ``RUN`` was cleared (``STATUS`` bit 0), is well formed but discarded, and
-increments ``TABLE_DISCARDS``. A pass therefore never sees the table change under it. Wait for
-``STATUS`` bit 0 to read 0 before a table load. Table writes take effect in the order of their
-end words.
+increments ``TABLE_DISCARDS``. A pass therefore never sees the table change under it. A table
+write while a BIST run is in progress (``STATUS`` bit 1) is lost and not counted, because the BIST
+holds the table's port. Wait for ``STATUS`` bits 0 and 1 to read 0 before a table load. Table
+writes take effect in the order of their end words.
 
 Writes to a read-only or unmapped address, and readbacks of an unmapped address, are well formed.
 A write there does nothing. A readback there returns 0.
@@ -340,9 +341,31 @@ trst_n     1 tck period (100 ns)      Resets the TAP to Test-Logic-Reset with ID
 No port accepts a word while the logic behind it is in reset. After ``rst_n`` or ``smp_rst_n``
 rises, the sample bus accepts words from the 4th rising edge of ``smp_clk``. Words before that
 are dropped. The core needs no clearing time after reset: every channel starts with an empty
-window, and no memory content is used before it is written. After ``rst_n`` the report bus
-carries a restart record of cause 0. ``trst_n`` must be released with ``tms`` high, as the JTAG
-standard requires. The TAP then follows ``tms`` from the first rising edge of ``tck``.
+window, and no memory content is used before it is written. ``trst_n`` must be released with
+``tms`` high, as the JTAG standard requires. The TAP then follows ``tms`` from the first rising
+edge of ``tck``.
+
+The restart records that follow ``rst_n`` and ``smp_rst_n`` depend on the order in which they are
+released. The core side of the sample link is held in reset by either of them, and after
+``rst_n`` alone it is released on the same clk edge as the core, so it issues no cause-2 record.
+When ``smp_rst_n`` is still low after the core is released, the link stays closed, and its
+release restarts every channel once more. Both resets count as together when they are low at the
+same time. The table lists the restart records in order. Each is a restart of all channels
+(channel field 15, hop 0), and n is ``RESTARTS`` before the reset.
+
+===================================================================== =======================
+Resets                                                                Records (cause, count)
+===================================================================== =======================
+``rst_n`` alone                                                       (0, 1)
+``smp_rst_n`` alone                                                   (2, n + 1)
+Both, ``smp_rst_n`` released at least one clk period before ``rst_n`` (0, 1)
+Both, ``rst_n`` released at least one clk period before ``smp_rst_n`` (0, 1), then (2, 2)
+Both, released less than one clk period apart                         Either of the two above
+===================================================================== =======================
+
+``rst_n`` clears ``RUN``, so no cause-3 record follows it. A link reset leaves ``RUN`` as it was
+and issues no cause-3 record. The cause-0 record is dropped when a BIST run starts at the release
+of ``rst_n`` (see BIST).
 
 While ``test_mode`` is 1, hold ``rst_n``, ``smp_rst_n`` and ``trst_n`` high through scan shift and
 capture. In test mode ``rst_n`` and ``smp_rst_n`` reach the flops straight from their pins, and
@@ -358,7 +381,7 @@ The TAP follows IEEE 1149.1, with a 4-bit instruction register that captures 0b0
 Instruction Code   Data register     Content
 =========== ====== ================= ============================================================
 IDCODE      0x1    32 bits           0x1C5D0001, selected after reset
-BIST_CTRL   0x8    1 bit             Update-DR with 1 starts a BIST run, with 0 clears the request
+BIST_CTRL   0x8    1 bit             The BIST request (see BIST), which it also captures
 BIST_STATUS 0x9    12 bits           Bit 0 done, bits 11:1 the fail bits of the SRAMs
 BYPASS      0xF    1 bit             Captures 0
 other       --     1 bit (bypass)    Captures 0
@@ -395,9 +418,29 @@ run the SRAMs hold test patterns, so load the table again and set ``RUN``. The w
 28,160 cycles plus the start and done synchronization, under the 50,000 that the specification
 allows (figure ``bist_cycles``).
 
-The BIST_CTRL bit is a TAP register, so ``trst_n`` clears it, while a run already started goes on
-to done. A bit that is still 1 when ``rst_n`` is released starts a new run, because the core sees
-it rise again. Shift 0 into BIST_CTRL after reading the status to avoid that.
+The BIST_CTRL bit holds the request. Update-DR with 1 sets it, and a run starts when the bit,
+synchronized to clk, rises while no run is in progress. The TAP clears the bit itself within three
+``tck`` periods after done rises, so it reads 1 from the Update-DR until the run is done and 0
+after it, and no later release of ``rst_n`` starts another run. You need not shift 0 into it.
+Other writes and resets act on the request as follows:
+
+* Update-DR with 0 clears the request. A run already started goes on to done.
+* ``trst_n`` clears the request, and a run already started goes on to done.
+* A 1 written while a run is in progress starts no second run and is cleared at that run's done.
+
+``rst_n`` aborts a run in progress. Its request is still set, so a new run starts at the release
+of ``rst_n``, and so does a request that is set while ``rst_n`` is low. Such a run starts a few
+clk cycles after the core leaves reset and empties the report queue, which drops the cause-0
+record (``RESTARTS`` still counts it). A host that boots inside the run sees the following:
+
+* Register writes and readbacks are served, and the readback records wait for the end of the run.
+* Table writes are lost, because the BIST holds the table's port, and are not counted in
+  ``TABLE_DISCARDS``.
+* A write of ``RUN`` from 0 to 1 takes effect, and its cause-3 record waits for the end of the
+  run. The engine then runs on the table that the run left.
+
+Read ``STATUS`` after every release of ``rst_n``, before the table load. Its readback record
+arrives only after a run started by the release has ended, and then shows bit 1 set.
 
 Where requests meet
 -------------------
