@@ -8,8 +8,8 @@ if {![string is double -strict $limit_pct] || ![string is double -strict $scale]
 }
 set scaled_limit_pct [expr {$limit_pct * $scale}]
 
-# Read each workload's figures
-set workloads {}
+# Read each result
+set cases {}
 foreach file $files {
   set stream [open $file]
   array unset figure
@@ -21,50 +21,71 @@ foreach file $files {
     set figure([lindex $line 0]) [lindex $line 1]
   }
   close $stream
-  foreach key {workload corner power_mw vdd_drop_pct vss_drop_pct} {
+  foreach key {workload corner power_mw vdd_drop_pct vss_drop_pct vdd_worst vss_worst} {
     if {![info exists figure($key)]} {
       puts "FAIL $file has no $key"
       exit 1
     }
   }
-  set name $figure(workload)
-  lappend workloads $name
-  foreach key {corner power_mw vdd_drop_pct vss_drop_pct} {
+  set name "$figure(workload),$figure(corner)"
+  if {$name in $cases} {
+    puts "FAIL $figure(workload) at $figure(corner) is given twice"
+    exit 1
+  }
+  lappend cases $name
+  foreach key {workload corner power_mw vdd_drop_pct vss_drop_pct vdd_worst vss_worst} {
     set result($name,$key) $figure($key)
   }
 }
 
 # Hold each workload to the limit
 set failed 0
-set heavier ""
-puts [format "%-8s %-6s %10s %10s %10s" workload corner power_mW VDD_% VSS_%]
-foreach name $workloads {
-  puts [format "%-8s %-6s %10.2f %10.3f %10.3f" $name $result($name,corner) $result($name,power_mw) \
-    $result($name,vdd_drop_pct) $result($name,vss_drop_pct)]
-  if {$heavier eq "" || $result($name,power_mw) > $result($heavier,power_mw)} {
-    set heavier $name
-  }
+puts [format "%-8s %-6s %10s %8s %8s  %s" workload corner power_mW VDD_% VSS_% "worst VDD pin"]
+foreach name $cases {
+  puts [format "%-8s %-6s %10.2f %8.3f %8.3f  %s" $result($name,workload) $result($name,corner) \
+    $result($name,power_mw) $result($name,vdd_drop_pct) $result($name,vss_drop_pct) \
+    [string map {_at_ " at " _um " um" _ " "} $result($name,vdd_worst)]]
 }
-foreach name $workloads {
+foreach name $cases {
   foreach rail {vdd vss} {
     set drop $result($name,${rail}_drop_pct)
     set verdict [expr {$drop <= $limit_pct ? "PASS" : "FAIL"}]
-    puts [format "%s %s %s drop %.3f%% against %.2f%%" $verdict $name [string toupper $rail] $drop $limit_pct]
+    puts [format "%s %s at %s %s drop %.3f%% against %.2f%%" $verdict $result($name,workload) \
+      $result($name,corner) [string toupper $rail] $drop $limit_pct]
     if {$verdict eq "FAIL"} {
       set failed 1
     }
   }
 }
 
-# Hold the heavier workload at the scaled load
+# Hold the heavier of shift and functional at the scaled load, at each corner
 # The grid is linear and its sources ideal, so the drop grows exactly with the load.
-foreach rail {vdd vss} {
-  set drop [expr {$scale * $result($heavier,${rail}_drop_pct)}]
-  set verdict [expr {$drop <= $scaled_limit_pct ? "PASS" : "FAIL"}]
-  puts [format "%s %s at %.2f times its load %s drop %.3f%% against %.2f%%" $verdict $heavier $scale \
-    [string toupper $rail] $drop $scaled_limit_pct]
-  if {$verdict eq "FAIL"} {
+set corners [lsort -unique [lmap name $cases {set result($name,corner)}]]
+foreach corner $corners {
+  set heavier ""
+  foreach workload {shift func} {
+    set name "$workload,$corner"
+    if {$name ni $cases} {
+      puts "NOTE no $workload workload at $corner"
+      continue
+    }
+    if {$heavier eq "" || $result($name,power_mw) > $result($heavier,power_mw)} {
+      set heavier $name
+    }
+  }
+  if {$heavier eq ""} {
+    puts "FAIL neither shift nor functional workload at $corner"
     set failed 1
+    continue
+  }
+  foreach rail {vdd vss} {
+    set drop [expr {$scale * $result($heavier,${rail}_drop_pct)}]
+    set verdict [expr {$drop <= $scaled_limit_pct ? "PASS" : "FAIL"}]
+    puts [format "%s %s at %s, %.2f times its load, %s drop %.3f%% against %.2f%%" $verdict \
+      $result($heavier,workload) $corner $scale [string toupper $rail] $drop $scaled_limit_pct]
+    if {$verdict eq "FAIL"} {
+      set failed 1
+    }
   }
 }
 exit $failed
