@@ -106,10 +106,11 @@ ci:
 # Full sign-off from a clean checkout, through the GDS
 # The project's own checks of the final layout follow, each run even when one before it fails:
 # utilization and floorplan rules, the chains and their shift, the two-pulse capture against the
-# placed netlist, the four-state simulation after reset, the drop in the scan-shift and BIST
-# workloads, and the clock arrivals. The target fails if the sign-off or any of them does.
+# placed netlist, the four-state simulation after reset, the drop in the functional, scan-shift
+# and BIST workloads, the grid's current density, and the clock arrivals. The target fails if the
+# sign-off or any of them does.
 # SIGNOFF_FLAGS passes options to the sign-off, such as --record to renew runs/signoff.csv.
-SIGNOFF_OWN_CHECKS := check-floorplan scan-final scan-capture xsim-final drop clock-check
+SIGNOFF_OWN_CHECKS := check-floorplan scan-final scan-capture xsim-final drop current-check clock-check
 
 signoff: $(NETLIST) gds
 	-$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/courser_chip
