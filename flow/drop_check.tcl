@@ -38,13 +38,19 @@ foreach file $files {
   }
 }
 
+# Give a worst pin as NAME at (X, Y) um
+proc place {text} {
+  regsub {_at_([-0-9.]+)_([-0-9.]+)_um$} $text { at (\1, \2) um} text
+  return $text
+}
+
 # Hold each workload to the limit
 set failed 0
-puts [format "%-8s %-6s %10s %8s %8s  %s" workload corner power_mW VDD_% VSS_% "worst VDD pin"]
+puts [format "%-8s %-6s %10s %8s %8s" workload corner power_mW VDD_% VSS_%]
 foreach name $cases {
-  puts [format "%-8s %-6s %10.2f %8.3f %8.3f  %s" $result($name,workload) $result($name,corner) \
-    $result($name,power_mw) $result($name,vdd_drop_pct) $result($name,vss_drop_pct) \
-    [string map {_at_ " at " _um " um" _ " "} $result($name,vdd_worst)]]
+  puts [format "%-8s %-6s %10.2f %8.3f %8.3f" $result($name,workload) $result($name,corner) \
+    $result($name,power_mw) $result($name,vdd_drop_pct) $result($name,vss_drop_pct)]
+  puts "    worst VDD pin [place $result($name,vdd_worst)], worst VSS pin [place $result($name,vss_worst)]"
 }
 foreach name $cases {
   foreach rail {vdd vss} {
