@@ -1,160 +1,203 @@
-Static drop in the test workloads
-=================================
+Static drop and grid current in the workloads
+=============================================
 
 The core grid has Metal1 rails along the rows, Metal5 straps over the SRAMs, TopMetal1 and
 TopMetal2 straps at a 75.6 um pitch, and a core ring that five VDD and five VSS pads feed. The
-sign-off's own drop check takes the functional workload. The two test workloads are checked by
-``make drop``, which runs ``flow/drop.tcl`` once for each workload on the routed layout and then
-holds the figures to the limits with ``flow/drop_check.tcl``. The limit is ``ir_drop_pct`` of
-the locked limits, 1.6% of the supply on each rail at the workload itself, and 2% at 1.25 times
-the heavier workload's load. By default the target reads the routed DEF that ``make route``
-writes. You can point it at another layout with ``DROP_DEF`` and at the slow Liberty with
-``DROP_CORNER=slow``. Every figure below is an estimate, for the
-reasons given under Assumptions.
+sign-off's drop check takes the functional workload. ``make drop`` solves the functional, scan
+shift and BIST workloads on the routed layout and holds them to ``ir_drop_pct`` of the locked
+limits, 1.6% of the supply on each rail at the workload itself and 2% at 1.25 times the heavier
+of shift and functional. ``make current-check`` holds the grid currents of the functional and
+shift solves to the kit's DC current-density limits. Both run in ``make own-checks`` after the
+sign-off has written its parasitics, instance power and grid currents to
+``build/signoff/courser_chip``.
 
 Method
 ------
 
-Each run reads the routed DEF with the technology, cell, I/O, bond pad and SRAM LEFs, the
-Liberty of the chosen corner, and ``constraints/courser_chip.sdc`` in the workload's own mode
-(``shift`` or ``bist``). Wire parasitics are estimated from the placement with the technology
-LEF's Metal3 values for signal nets and Metal4 values for clock nets, so no extracted SPEF is
-read. The grid keeps the technology LEF's sheet and via resistances.
+The activity comes from simulations of the routed netlist with the kit's cell models, without
+delays:
 
-Activity is set by hand with ``set_power_activity``, and the combinational logic between the
-flops takes the rates that the power engine propagates from them. Each net is then solved with
-``analyze_power_grid``, fed at the five supply pads of that net. A square as wide as the pad is
-centred on each pad, and the solver ties it to the net's TopMetal2 nodes inside it or, where
-there are none, to the nearest TopMetal2 node of the net. On this layout the pad straps and the
-ring's stripes end short of the squares, so each pad is tied to the nearest node, at the end of
-its own strap or on the ring beside it. The worst drop is read from the voltage
-of every cell pin on the net, because every sink is a cell pin.
+============= =================================================================================
+Workload      Activity
+============= =================================================================================
+Functional    The sign-off's own power of each instance (``power/instances.tsv``), computed on
+              its extracted wires with the activity of the testbench's ``workload`` run.
+Scan shift    ``tb/scan/scan_tb.sv`` with ``+fills=2``: every clock at 25 MHz (40 ns),
+              ``test_mode`` and ``scan_en`` high, a random bit into every ``scan_in`` each
+              cycle. The chains are filled once (1,180 cycles) to reach random state, and the
+              dump covers the next two fills, 2,360 cycles (94.4 us). The run also checks every
+              bit at ``scan_out``.
+BIST          ``tb/power/bist_dump_tb.sv`` runs the testbench's ``bist`` test and dumps the
+              march with one window for each group. The test passes on the routed netlist
+              (``BENCH PASS``, 28,261 cycles to done).
+============= =================================================================================
 
-================== ============================================================================
-Workload           Activity
-================== ============================================================================
-Scan shift         All clocks at 25 MHz (40 ns), ``scan_en`` and ``test_mode`` high. Every flop
-                   and lockup latch changes with probability 0.5 in each shift cycle (random
-                   fill), and so does each ``scan_in``. Functional inputs are held. Every SRAM
-                   enable is held low, because ``scan_en`` gates them, so the macros see only
-                   their clock.
-BIST, group 1      ``clk`` at 118 MHz (8.474 ns), the other clocks at their own periods. Strips
-                   S0 to S2 are accessed in every cycle, 5 reads and 5 writes for each address
-                   of March C-. The sequencer and the three running collars change at 0.8 per
-                   cycle, the rate of the read and write flags. Every other flop holds its value
-                   but still receives its clock, and the other eight SRAMs are idle.
-================== ============================================================================
+``flow/vcd_activity.py`` counts each net's toggles and high time in each window, and
+``flow/drop_power.tcl`` sets them on the nets' drivers, reads the sign-off's SPEF of the corner
+(typical, or slow at 1.08 V and 125 C with maximum RC), and writes each instance's power. Of the
+four BIST groups it keeps the heaviest. ``flow/drop.tcl`` then reads the layout without Liberty,
+sets each instance's power from the table, feeds each net at the bond pads of its five supply
+pads and solves it with ``analyze_power_grid``. The pads' own power is left out, as in the
+sign-off, because it enters at the feed point. The drop at 1.25 times the load is 1.25 times the
+drop, because the grid is linear and its sources ideal.
+
+Correlation with the sign-off
+-----------------------------
+
+The script was first run on the functional workload with the sign-off's instance power and
+compared with the sign-off's 0.587% (VDD) and 0.550% (VSS) at ``DECAP_623`` (707, 990) um. It
+gave 3.354% at the same place, for the same 94.58 mW:
+
+.. code-block:: text
+
+   drop: 216719 instances, 94.58 mW without the pads' 4.26 mW
+   Total power      : 9.46e-02 W
+   drop: VDD worst 40.24 mV (3.354%) at _102375_/VDD at 710.2970 990.1950 um
+   drop: VSS worst 29.99 mV (2.499%) at DECAP_583/VSS at 671.0280 979.3960 um
+
+Feed points, pad straps and layer resistances were ruled out one at a time. The sheet and via
+resistances that the solver used are the technology LEF's, as the sign-off sets them. Feeding at
+the bond pads, or turning the pins into wires as well, moved the figure by 0.015% at most. The
+drop fell to 0.583% only when no Liberty was read. The cause is in the solver: for every cell
+with Liberty it injects the timing engine's own power, here from its default activity, and then
+adds the power set with ``set_pdnsim_inst_power`` on top, while its report gives only the set
+power. So the currents were about 5.7 times too large. The old shift and BIST runs set no
+instance power and were not affected in this way.
+
+The fix splits the work in two. Power is computed in one session with Liberty, and the grid is
+solved in another without it, from the instance table. The feed moved from the nearest TopMetal2
+node to the centre of each pad cell to the bond pad itself, which is where the supply enters.
+The bond pad stands in the DEF only as a pin, so it is added as a wire of its net, and a bond pad
+that reaches no wire of the net now fails the solver's connectivity check. The old feed did not
+notice a missing pad strap.
+
+=========================================== ============ ============ =====================
+Functional workload, typical corner          VDD drop     VSS drop     Worst VDD pin
+=========================================== ============ ============ =====================
+Sign-off (``ir``)                            0.587%       0.550%       DECAP_623 (707, 990)
+Own script, Liberty read, pad-cell feed      3.354%       2.499%       _102375_ (710, 990)
+Own script, no Liberty, pad-cell feed        0.583%       0.553%       DECAP_623 (707, 990)
+Own script, no Liberty, bond-pad feed        0.587%       0.550%       DECAP_623 (707, 990)
+=========================================== ============ ============ =====================
+
+The last row agrees with the sign-off to the last printed digit on both rails and at the same
+pins. A tolerance of 0.01% of the supply is stated for the comparison, because both solve the
+same network with the same currents and differ only where the supply is tied to the pads.
+
+The earlier shift figure of 1.400% (106.4 mW) was thus not a grid fault. It came from the load:
+every flop was set to 0.5 toggles a cycle and the power engine propagated that through the logic
+as independent signals, which gave the combinational logic 60.2 mW. The simulated shift gives
+the logic 0.40 toggles a net a cycle on average, at most one, since a zero-delay run has no
+glitch, and 7.6 mW.
 
 Results
 -------
 
-Layout of commit 249463b (the saved routed copy), typical corner (1.2 V, 25 C):
+Layout of sign-off run 6965aa8 (the main build's ``flow/final``), parasitics and functional power
+from ``signoff run ... --only power,ir,parasitics`` on that layout:
 
-============================ ========== ======== ============ ============ ===========
-Workload                     Power (mW) Current  VDD drop     VSS drop     Limit
-                                        (mA)
-============================ ========== ======== ============ ============ ===========
-Scan shift                   106.4      88.6     1.111%       0.986%       1.6%
-BIST, group 1                92.6       77.2     0.503%       0.530%       1.6%
-Scan shift at 1.25 times     133.0      110.8    1.388%       1.233%       2.0%
-============================ ========== ======== ============ ============ ===========
+=============================== ====== ========== ======== ======= ======= =====================
+Workload                        Corner Power (mW) Current  VDD     VSS     Limit
+                                                  (mA)     drop    drop
+=============================== ====== ========== ======== ======= ======= =====================
+Functional                      typ    94.58      78.8     0.587%  0.550%  1.6%
+Scan shift                      typ    32.62      27.2     0.180%  0.185%  1.6%
+BIST, group 3                   typ    85.47      71.2     0.445%  0.469%  1.6%
+Scan shift                      slow   27.45      25.4     0.187%  0.194%  1.6%
+BIST, group 3                   slow   69.18      64.1     0.446%  0.477%  1.6%
+Functional at 1.25 times        typ    118.2      98.5     0.734%  0.687%  2.0%
+Scan shift at 1.25 times        slow   34.3       31.8     0.234%  0.242%  2.0%
+=============================== ====== ========== ======== ======= ======= =====================
 
-The signed-off layout (``make signoff`` of commit 6965aa8, typical corner) draws the same power
-and drops more, because its worst VDD pin lies elsewhere:
+The power excludes the pads (2.82 mW in shift, 1.39 mW in BIST, 4.26 mW functional). The
+functional workload is the heavier at the typical corner by a factor of 2.9, so it takes the
+1.25 times check there. The functional power exists at the typical corner only, because the
+sign-off computes it there, so at the slow corner the check takes scan shift and says so
+(``NOTE no func workload at slow``).
 
-============================ ========== ======== ============ ============ ===========
-Workload                     Power (mW) Current  VDD drop     VSS drop     Limit
-                                        (mA)
-============================ ========== ======== ============ ============ ===========
-Scan shift                   106.4      88.7     1.400%       0.961%       1.6%
-BIST, group 1                92.5       77.1     0.524%       0.545%       1.6%
-Scan shift at 1.25 times     133.0      110.8    1.750%       1.202%       2.0%
-============================ ========== ======== ============ ============ ===========
+The worst VDD pin is ``DECAP_623`` at (707.3, 989.8) um in every workload but typical shift,
+where it is ``DECAP_622`` at (686.6, 989.8) um beside it. This is the band between strip S0 and
+the table, 75 um from the SRAM clock buffer of strip 0. The worst VSS pin is ``_067809_`` at
+(1213.8, 918.3) um in the functional workload, ``FILLER_149_1682`` at (1260.7, 918.5) um in
+typical shift, and ``_058561_`` at (1287.4, 1258.5) um, next to the BIST sequencer, in BIST and
+slow shift.
 
-Its worst VDD pin in both workloads is ``DECAP_623`` at (707, 990) um, 75 um from the SRAM clock
-buffer of strip 0, and the sign-off's functional run finds its worst VDD pin there too (0.587%
-at (719, 990) um). The slow-corner figures below and the split of the
-power are from the layout of commit 249463b and were not run again.
-
-With ``DROP_CORNER=slow`` (1.08 V, 125 C) the power is lower and the drop, as a share of the
-lower supply, about the same:
-
-============================ ========== ======== ============ ============ ===========
-Workload, slow corner        Power (mW) Current  VDD drop     VSS drop     Limit
-                                        (mA)
-============================ ========== ======== ============ ============ ===========
-Scan shift                   87.5       81.0     1.111%       1.011%       1.6%
-BIST, group 1                62.9       58.3     0.429%       0.458%       1.6%
-Scan shift at 1.25 times     109.4      101.3    1.389%       1.264%       2.0%
-============================ ========== ======== ============ ============ ===========
-
-On that layout both workloads pass at both corners, and scan shift is the heavier. The drop at 1.25 times the load is the
-drop at the workload multiplied by 1.25, because the grid is a linear resistive network with
-ideal sources, so no second solve is run for it. The worst VDD pin in shift lies at
-(1437, 400) um, in the band between strip S3 and the south edge of the core, and the worst in
-BIST at (1377, 1217) um, next to the BIST sequencer.
-
-The power reports split the two workloads as follows (watts):
+The BIST groups draw 83.49, 83.54, 86.86 and 78.09 mW (typical, with pads). Group 3, the table
+and the three delay lines, is the heaviest, because it runs four macros at once. Every group
+draws nearly as much as the functional workload, because the netlist has no clock gate and
+every flop takes the 118 MHz clock:
 
 .. code-block:: text
 
+   bist, group 3  Internal  Switching    Leakage      Total
+   Sequential     4.73e-02   5.78e-05   6.25e-06   4.73e-02  54.5%
+   Combinational  2.99e-04   1.18e-03   6.93e-06   1.48e-03   1.7%
+   Clock          3.07e-03   1.21e-02   2.50e-06   1.52e-02  17.5%
+   Macro          2.15e-02   0.00e+00   2.90e-06   2.15e-02  24.7%
+
    shift          Internal  Switching    Leakage      Total
-   Sequential     3.56e-02   1.45e-03   6.74e-06   3.71e-02  34.8%
-   Combinational  2.54e-02   3.48e-02   7.08e-06   6.02e-02  56.6%
-   Clock          6.46e-04   1.88e-03   2.50e-06   2.53e-03   2.4%
-   Macro          3.91e-03   0.00e+00   2.90e-06   3.91e-03   3.7%
-   Pad            2.65e-03   2.20e-05   4.75e-08   2.67e-03   2.5%
+   Sequential     1.84e-02   1.89e-03   6.94e-06   2.03e-02  57.2%
+   Combinational  2.34e-03   5.25e-03   7.16e-06   7.59e-03  21.4%
+   Clock          6.71e-04   2.64e-03   2.50e-06   3.31e-03   9.3%
+   Macro          1.46e-03   0.00e+00   2.90e-06   1.46e-03   4.1%
 
-   bist           Internal  Switching    Leakage      Total
-   Sequential     4.74e-02   2.18e-04   6.81e-06   4.76e-02  51.4%
-   Combinational  5.55e-04   1.44e-03   6.86e-06   2.00e-03   2.2%
-   Clock          2.95e-03   8.64e-03   2.50e-06   1.16e-02  12.5%
-   Macro          3.14e-02   0.00e+00   2.90e-06   3.14e-02  33.9%
+Current density
+---------------
 
-In shift, most of the power is in the combinational logic that the random fill toggles. In
-BIST, the largest part is the sequential group (47.6 mW), nearly all of it the clock pins of
-the 9,439 flops at 118 MHz, because the netlist has no clock gate. Each running strip takes 6.43 mW and each idle strip 1.56 mW, so the
-accesses add 4.87 mW per strip against 4.62 mW from the Liberty energies alone (half of 36.0 pJ
-and half of 42.3 pJ in each cycle at 118 MHz). The rest is address and data pin energy.
+``flow/current_check.py`` takes each segment of the solver's current files, finds the grid wire
+that holds it in the layout's shape list and divides by that wire's width, or for a via divides
+the via's current by its cuts. The limits are those of the SG13G2 Process Specification, section
+2.15 Maximum Current Densities: 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5, 15 and 16 mA/um
+on TopMetal1 and TopMetal2, and 0.4, 1.4 and 10 mA a cut for Via1 to Via4, TopVia1 and TopVia2.
+The technology LEF's ``DCCURRENTDENSITY AVERAGE`` values are the same figures. Note that the
+specification states them for 11 years at 105 C, and gives 125 C only for another process
+(SG13RH). The kit holds no figure at 125 C, so the check uses the 105 C ones and the margins
+below are against them.
 
-Note that scan shift, at 106 mW, draws more than twice the estimate of about 45 mW for the
-functional workload in the plan's Power grid section. That estimate counts about 12 mW for the
-flop clock pins, which this run puts at about 47 mW at 118 MHz, so the functional workload is
-also likely to be above it.
-The sign-off's own drop figure for the functional workload will tell which of the two is the
-heavier. Its limit then applies to that one.
+=============== ================================ ===================================== =========
+Class           Functional, typical (sign-off)   Scan shift, slow (own solve)          Limit
+=============== ================================ ===================================== =========
+Metal1          0.544 mA/um (54.4%), VSS rail    0.195 mA/um (19.5%)                   1 mA/um
+Metal5          0.107 mA/um (5.4%)               0.038 mA/um (1.9%)                    2 mA/um
+TopMetal1       0.907 mA/um (6.0%)               0.277 mA/um (1.8%)                    15 mA/um
+TopMetal2       1.248 mA/um (7.8%)               0.375 mA/um (2.3%)                    16 mA/um
+Via1            0.098 mA a cut (24.6%)           0.035 mA (8.8%)                       0.4 mA
+Via2 to Via4    0.149 mA a cut (37.2%), Via4     0.041 mA (10.1%)                      0.4 mA
+TopVia1         0.080 mA a cut (5.7%)            0.029 mA (2.0%)                       1.4 mA
+TopVia2         4.496 mA a cut (45.0%), VSS      1.373 mA (13.7%)                      10 mA
+=============== ================================ ===================================== =========
 
-Assumptions
------------
+Each figure is the worse rail. The grid has no wire on Metal2 to Metal4, only the via stacks
+from the rails to Metal5. The pad currents in the functional workload are 28.9, 12.6, 10.0, 14.2
+and 13.2 mA on the VDD pads (south, north 2, 1, 0, east) and 28.3, 8.7, 9.5, 17.1 and 15.1 mA on
+the VSS pads. Together they carry 78.8 mA on each rail, the whole load. In shift the largest pad
+current is 8.9 mA. The kit gives no current rating for its supply pad cells, so the pad currents
+are reported and not judged, and the strap and ring beyond each pad are held by the wire and via
+limits.
 
-Every figure above is an estimate, for these reasons:
+Estimates and what was not checked
+----------------------------------
 
-- Activity is set by hand, with no simulation dump. The combinational rates are propagated
-  from the flops with the power engine's own model, which takes the signals as independent and
-  counts no glitches.
-- The Liberty conditions of an SRAM take its enables as independent, and they name only the
-  functional enables, not the BIST port's. In BIST, writes are therefore put on port A and reads
-  on port B, each enabled half the time. That gives each strip exactly half its read and half
-  its write energy in every cycle. It models the busy port of each strip, so it holds for the
-  port A and the port B half of the group alike.
-- The corner is typical, and the wires are estimated, not extracted.
-- The board loads of 5 pF are taken off the outputs, because they hang on the I/O supply. The
-  pads' own internal power (2.7 mW in shift) stays in, near the sources.
-- The pads are ideal sources at the nearest TopMetal2 node of their net, so the resistance of
-  the pad cells, of the north and south VSS straps on TopMetal1, and of the I/O ring's own rails
-  is left out. The sign-off instead feeds the grid at its block pins over pads, so its figures
-  can differ.
+- Glitch power is left out in every workload, because the simulations and the sign-off's
+  workload run have no cell delays.
+- In shift, 925 nets never left the unknown value, mostly idle SRAM outputs and the logic they
+  feed, and count as quiet.
+- The functional workload at the slow corner was not run, because its activity exists only as
+  the sign-off's typical-corner power.
+- The SRAMs' power is that of the kit's Liberty, whose conditions name only the functional
+  enables. In BIST the collars drive the BIST port, and the Liberty is read as it stands.
+- The current-density limits are the kit's 105 C figures, not 125 C ones.
+- About 60,000 segments of each rail lie in the pins of cells, SRAMs and pads rather than in
+  grid wires, and are not held. The largest of them is the path inside a pad cell from its bond
+  pad to its supply tab (22 mA in the functional workload).
+- Electromigration of signal wires, and the I/O supply, are not checked.
 
 Checks
 ------
 
-``make drop-fails`` holds the same results to a tenth of the limit (0.16%) and passes only if
-the check fails, which it does on all six lines, for example
-``FAIL shift at 1.25 times its load VDD drop 1.388% against 0.20%``. The check also fails if a
-result file lacks a figure, if a pad, an SRAM pin or the BIST flops are not found, or if the
-voltage file holds no pin.
-
-Not checked here: the functional workload, which is the sign-off's own check, current density
-and electromigration, and a grid with a pad strap missing. Because each pad is tied to the
-nearest node of its net, this script does not notice a missing pad strap. The sign-off's grid
-check covers connectivity.
+``make drop-fails`` holds the same results to 0.16% and passes only if the check fails, which it
+does on 14 lines. ``make current-check-fails`` feeds ten times the functional currents and
+passes only if the check fails, which it does on 11 lines, for example
+``FAIL func VSS Metal1: 5.441 mA/um in 0.44 um, 544.1% of the limit``. Both checks also fail on
+a missing or unreadable input file, and the drop fails if a bond pad is missing or reaches no
+wire of its net.
