@@ -124,12 +124,12 @@ signoff: $(NETLIST) gds
 	echo "signoff: the sign-off and every own check passed"
 
 # Run the own checks of the final layout, after the sign-off has written its parasitics
+# The drop runs its three workloads side by side, since one after another they take half an hour.
+OWN_CHECK_FLAGS_drop := -j 4 DROP_CPUS=0-11
 own-checks:
 	@failed=""; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
-		echo "own-checks: $$check"; \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
+	$(foreach check,$(SIGNOFF_OWN_CHECKS),echo "own-checks: $(check)"; \
+		$(MAKE) --no-print-directory $(OWN_CHECK_FLAGS_$(check)) $(check) || failed="$$failed $(check)"; ) \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed" >&2; exit 1; fi; \
 	echo "own-checks: every check passed"
 
