@@ -379,6 +379,53 @@ The BIST_CTRL bit is a TAP register, so ``trst_n`` clears it, while a run alread
 to done. A bit that is still 1 when ``rst_n`` is released starts a new run, because the core sees
 it rise again. Shift 0 into BIST_CTRL after reading the status to avoid that.
 
+Scan test
+---------
+
+The tester's shift and capture sequence is in the Courser-CSD specification, section "Test". This
+section says what scan test does to the chip's state and what you can rely on afterwards.
+
+While ``scan_en`` is 1, every flip-flop takes the value of the one before it on its chain at each
+clock edge, whatever ``test_mode`` is, and every port of every SRAM, functional and BIST, is held
+disabled. Shift therefore neither reads nor writes an SRAM. The table, the bin strips, the delay
+lines and the report queue keep their contents through any number of shift cycles, whatever the
+clocks, ``scan_in`` and the other pins do in that time.
+
+Nothing else is kept. Samples and packets that arrive while ``test_mode`` is 1 are lost, and so
+are the records that wait for the queue, that sit in it or that are on the report bus. A BIST run
+in progress is abandoned, and its status with it. While ``scan_en`` is 1 the report bus and
+``scan_out`` carry chain data, and ``tdo`` is never driven in test mode.
+
+A capture pulse (``scan_en`` at 0 in test mode) runs the logic from the shifted state with the
+SRAMs enabled, so it can write any SRAM at any address. After a test with capture pulses, as after
+a BIST run, load the table again.
+
+Leave test mode as follows, so that no edge runs the logic from the shifted state:
+
+1. With ``scan_en`` still 1, pull ``rst_n`` and ``trst_n`` low. In test mode the resets reach the
+   flops at once, so every SRAM enable is off before ``scan_en`` falls.
+2. Set ``scan_en`` to 0, and then ``test_mode`` to 0.
+3. Release ``trst_n`` with ``tms`` high, and then ``rst_n``, with the clocks running and the
+   minimum low times of the reset table kept.
+
+The TAP must be reset as well, because the shift leaves the BIST_CTRL bit at a random value, and a
+1 there would start a BIST run when ``rst_n`` is released. After these steps the chip is in this
+state:
+
+======================= =====================================================================
+Part                    State after test mode
+======================= =====================================================================
+Table                   As loaded before test mode, if only shift came between. You need not
+                        load it again.
+Registers and counters  Reset values. Write ``CONTROL``, ``DECAY`` and ``THRESHOLD`` again.
+Bin strips, delay lines Contents kept but never used, since every channel restarts with an
+                        empty window, as after any ``rst_n``
+Report queue            Empty. The first record is the restart record of cause 0.
+Sample link             Accepts words from the 4th rising edge of ``smp_clk`` after ``rst_n``
+                        rises
+TAP                     Test-Logic-Reset with IDCODE selected, BIST_CTRL at 0
+======================= =====================================================================
+
 Where requests meet
 -------------------
 

@@ -243,6 +243,16 @@ the two pulses is the functional path, timed in the ``capture`` mode at the func
 ``rst_n`` and ``smp_rst_n`` stay high through shift and capture. In test mode they reach the flops
 straight from their pins, so they are pulsed only between patterns, with the clocks stopped.
 
+Every SRAM enable, functional and BIST, is gated with ``scan_en`` in its wrapper, so shift leaves
+the SRAMs as they are and a test of shift alone keeps the table. After the last pattern the tester
+pulls ``rst_n`` and ``trst_n`` low while ``scan_en`` is still 1, and releases them once
+``test_mode`` is 0. The interface page gives this sequence and the state that it leaves. The
+testbench run ``jtag`` checks it: it loads the table, shifts for about 3,000 clk cycles while the
+sample bus keeps the SRAM ports busy, ends with table writes of zero, leaves test mode through the
+resets, and must then detect a chirp at its planted arrival without loading the table again. The
+RTL has no chains, so there the registers run on through the shift and drive the SRAM pins, which
+the gating must stop. The routed netlist shifts its flops instead.
+
 The BIST runs March C- through the SRAMs' BIST ports in four groups, so that no more than about
 18.5 mW of SRAM load is active at once, in 28,160 core cycles. The TAP sequence for the tester is:
 load instruction BIST_CTRL (0x8) and shift 1 through Update-DR, wait 30,000 clk cycles, load
