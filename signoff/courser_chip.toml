@@ -132,3 +132,8 @@ reason = "trst_n resets the TAP directly, as IEEE 1149.1 allows, and is released
 [[retimed]]
 registers = ["u_core.u_chirp.parity", "u_core.u_chirp.queue_parity"]
 reason = "synthesis joins each channel's pair parity with bit 0 of its equal frequency count, and the chirp queue's parity with it; the project's equivalence run proves the netlist equal to the RTL"
+
+# The scan-shift run must see a table write that the scan_en gate lets through
+[[fault]]
+patch = "tests/cases/faults/table_shift_write.patch"
+fails = "bench:run/test=jtag"
