@@ -194,15 +194,9 @@ recorded in the drop run record (1.111% and 0.503% at the typical corner, estima
 Not run or not checked
 ----------------------
 
-* Seven mutants survive, each reasoned from the RTL and not proved. Four (9, 20, 21, 97) remove
-  the gating of an SRAM enable by ``scan_en``. They show only while ``scan_en`` is 1, where every
-  flop of the scan netlist shifts, and every SRAM that they gate is rewritten or reset before it
-  is read again, so no test sees them the same way on the RTL and on the netlists. Mutant 7
-  leaves the second stage of the TAP's done synchronizer out of ``trst_n``. Its old value lasts
-  until the first ``tck`` edge, and BIST_STATUS is captured three edges later at the earliest.
-  Mutant 90 inverts the strip-1 select of the address, which at two lanes changes only the pins
-  of an idle SRAM. Mutant 100 lets the sample link write one word in the ``smp_clk`` edge after
-  the core side enters reset, and the write pointer returns to 0 before any read.
+* Seven mutants survive, each reasoned from the RTL and not proved. The mutant survivors record
+  (``runs/mutants.rst``) gives the reason for each, and the scan-shift run that was added for the
+  four that remove an SRAM's ``scan_en`` gate.
 * Antennas on the inputs of the bond pads and output pads are not checked, for want of
   ``ANTENNAGATEAREA`` in their LEF.
 * LVS treats the SRAMs, pads, corners, fillers and bond pads as black boxes.
