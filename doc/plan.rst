@@ -7,8 +7,8 @@ source-synchronous bus. Each sample is multiplied by its channel's reference chi
 256-sample delay line, and folded into a 256-bin sliding DFT that advances every two samples. A
 bin above the channel's threshold that is a local maximum is tracked from hop to hop, its position
 is refined between bins, and a 64-bit record leaves on a 16-bit report bus. The chip is one flat
-level, ``courser_chip``, in IHP SG13G2: an 85-pad ring around a core of about 32,000 cells and 11
-SRAMs, clocked at 118 MHz (8.474 ns).
+level, ``courser_chip``, in IHP SG13G2: an 85-pad ring around a core of about 62,000 standard
+cells and 11 SRAMs, clocked at 118 MHz (8.474 ns).
 
 What is seen at the pins, the registers, the arithmetic and the record formats are specified in
 the interface page (Courser-CSD interface). This page gives the structure, the clocking, the
@@ -44,7 +44,41 @@ BIST           mbist_ctrl,      clk        March C- sequencer and one collar bes
 
 SRAMs, synchronizers and reset synchronizers are used only through the wrappers
 ``sram_sp_512x32``, ``sram_2p_512x32``, ``sram_sp_256x64``, ``sync_2ff`` and ``reset_sync``. No
-clock is gated, so the design has no clock gate and no wrapper for one. The ports of every unit are listed in the units page (Courser-CSD units).
+clock is gated, so the design has no clock gate and no wrapper for one. The ports of every unit
+are listed in the units page (Courser-CSD units).
+
+Size
+----
+
+The first plan estimated a core of about 32,000 cells. At ``LANES = 2``, the smallest legal lane
+count, the design synthesizes to about 62,000 standard cells with 9,461 flops, twice the estimate.
+The peak detector's per-channel tracker state, held edge magnitudes and pass peak, the scheduler's
+ready queue and the delay line's per-channel state are all in flops. Nothing was padded or cut to
+reach or hold a size. The table gives the standard cells of each unit from the synthesis run that
+keeps the units apart (``make synth-units`` at commit 5c6e384), without the SRAMs. That run is
+about 4% larger than the flat synthesis, because it does not optimize across the units' borders.
+
+================== ======= ========== ==========
+Unit               Cells   Area (um2) Flip-flops
+================== ======= ========== ==========
+bin_lane (2)       20,667  258,210    1,224
+peak_detect        14,965  254,644    2,978
+hop_sched          7,127   118,215    1,316
+delay_line         7,076   115,285    1,225
+cfg_decoder        2,249   46,079     636
+mbist_collar (11)  2,349   37,772     428
+report_framer      1,900   33,587     424
+dechirp            2,466   31,220     158
+chirp_gen          1,347   23,654     286
+peak_refine        1,301   18,864     180
+bin_store          1,118   18,661     216
+smp_link           893     17,612     243
+jtag_tap           236     4,025      50
+mbist_ctrl         198     4,165      59
+table_mem          89      2,043      32
+courser_core, top  189     1,812      6
+Total              64,170  985,848    9,461
+================== ======= ========== ==========
 
 Throughput
 ----------
