@@ -380,7 +380,8 @@ def test_cases_are_current(tmp_path):
     subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), "--out", str(tmp_path)],
                    check=True, capture_output=True)
     names = sorted(p.name for p in tmp_path.iterdir())
-    committed = sorted(p.name for p in (ROOT / "tests" / "cases").iterdir())
+    # Skip the hand-written fault patches in their own folder
+    committed = sorted(p.name for p in (ROOT / "tests" / "cases").iterdir() if p.is_file())
     assert names == committed
     for name in names:
         assert (tmp_path / name).read_bytes() == (ROOT / "tests" / "cases" / name).read_bytes(), name
