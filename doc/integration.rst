@@ -320,14 +320,13 @@ a net the netlist lacks.
 What was produced and checked
 -----------------------------
 
-``make handoff`` was run on the routed layout in ``build/flow/final`` whose DEF has the SHA-256
-prefix 46ea8a44043c. It wrote all the views above and then stopped at the GDS test, because ``make
-gds`` had last run on an earlier routing. The GDS in ``build/handoff`` therefore belongs to that
-earlier routing and must be written again. ``make handoff-check`` on the same views passed. The
-netlist, the abstract and all three timing views have the same 69 ports (65 signals and four
-supplies), the abstract and the GDS are 2,800 by 2,480 um, all three SPEF were read with no
-unresolved node, and each mode's constraints were read with its clocks (clk, smp_clk and tck, and
-rpt_clk in every mode but shift). ``make handoff-check-fails`` failed both bad cases, as it should.
+``make handoff`` was run on the routed layout that ``make signoff`` built in a clean checkout of
+commit 5c6e384 (routed DEF with SHA-256 prefix 9e53959ad646, GDS 5b0d0a184b57). It wrote every view
+above and then ran ``make handoff-check``, which passed. The netlist, the abstract and all three
+timing views have the same 69 ports (65 signals and four supplies), the abstract and the GDS are
+2,800 by 2,480 um, all three SPEF were read with no unresolved node, and each mode's constraints
+were read with its clocks (clk, smp_clk and tck, and rpt_clk in every mode but shift). ``make
+handoff-check-fails`` was not run again on these views.
 
 The sessions that wrote the timing views reported these worst slacks of the whole die in the func
 mode. They come from the hand-off's own extraction and are not the sign-off's.
@@ -335,34 +334,35 @@ mode. They come from the hand-off's own extraction and are not the sign-off's.
 =================== ============= ============
 Corner              Setup (ns)    Hold (ns)
 =================== ============= ============
-slow_1p08V_125C     0.213         0.198
-typ_1p20V_25C       1.447         0.133
-fast_1p32V_m40C     1.313         0.074
+slow_1p08V_125C     0.200         0.101
+typ_1p20V_25C       1.489         0.040
+fast_1p32V_m40C     1.349         0.014
 =================== ============= ============
 
 ``make handoff-compare`` compares each timing view with flat timing of the routed netlist, with the
 same SPEF and constraints, by the worst setup and hold slack at every port, and prints both. The
-view matches flat timing to within 3 ps on ``smp_data``, ``smp_tag``, ``tms``, ``tdi`` and ``tdo``
-at every corner. Elsewhere it differs as follows (view less flat, in ns):
+figures below come from its run on an earlier routing (routed DEF 46ea8a44043c), not on the views
+above. The view matches flat timing to within 3 ps on ``smp_data``, ``smp_tag``, ``tms``, ``tdi``
+and ``tdo`` at every corner. Elsewhere it differs as follows (view less flat, in ns):
 
 =================== ================ ================ ================ ==========================
 Ports               slow             typ              fast             Cause
 =================== ================ ================ ================ ==========================
-rpt_data, rpt_valid -0.15 to -0.13   -0.10 to -0.08   -0.07 to -0.06   Setup, view pessimistic
-rpt_data, rpt_valid -8.6             -8.6             -8.5             Hold multicycle left out
-scan_in             +1.17 to +1.28   +0.70 to +0.75   +0.40 to +0.44   Scan link bound left out
-rst_n, smp_rst_n,   +0.73 to +0.77   +0.48 to +0.51   +0.32 to +0.37   Reset bound not reproduced
+rpt_data, rpt_valid -0.18 to -0.16   -0.12 to -0.11   -0.08 to -0.07   Setup, view pessimistic
+rpt_data, rpt_valid -8.7             -8.6             -8.6             Hold multicycle left out
+scan_in             +1.40 to +1.62   +0.85 to +0.98   +0.52 to +0.60   Scan link bound left out
+rst_n, smp_rst_n,   +0.92 to +1.00   +0.60 to +0.66   +0.41            Reset bound not reproduced
 trst_n
 =================== ================ ================ ================ ==========================
 
 The report bus is the one case that shows at the board. The constraints give its outputs a hold
 multicycle of one cycle, because the ``rpt_clk`` edge that rises with the launching ``clk`` edge
 never carries new data, and the views leave it out. In the views the report outputs therefore miss
-hold by up to 1.96 ns (slow), 1.32 ns (typ) and 0.95 ns (fast), where flat timing has more than
+hold by up to 2.04 ns (slow), 1.39 ns (typ) and 1.00 ns (fast), where flat timing has more than
 6.6 ns to spare. If you time the die from the views, set the same hold multicycle on ``rpt_data``
 and ``rpt_valid`` against ``rpt_clk``. The ``scan_in`` and reset bounds are limits inside the die
 (``set_max_delay`` to the scan links, and from the reset pins to their synchronizers), which flat
-timing meets with 1.12 ns and 5.2 ns to spare at the slow corner. ``scan_out`` has no arcs in the
+timing meets with 0.87 ns and 6.6 ns to spare at the slow corner. ``scan_out`` has no arcs in the
 views, because it is held low in the func mode.
 
 The following were not checked:
