@@ -227,7 +227,7 @@ gives what the run showed.
      - Testbench run ``restart_run`` against the model (channel 9's second record).
    * - T6
      - The level of ``trst_n`` during scan shift and capture is not stated. A tester that holds
-       ``trst_n`` low to park the TAP holds the TAP's 49 flops on chain 2 in reset, and the chain
+       ``trst_n`` low to park the TAP holds the TAP's 50 flops on chain 2 in reset, and the chain
        test fails on a good part.
      - medium
      - The interface and the plan's tester sequence state that ``trst_n`` stays high through shift
@@ -235,5 +235,5 @@ gives what the run showed.
        held all three resets at 1 without saying so, now tie them to 1 as nets, and the tester's
        scan flush holds them at 1. No RTL change.
      - ``make scan-replay`` (the tester's flush on the routed netlist). ``make scan-replay-fails``
-       runs the same flush with ``trst_n`` low, and 590 of the 1,180 compared bits of chain 2 fail,
+       runs the same flush with ``trst_n`` low, and 592 of the 1,183 compared bits of chain 2 fail,
        on no other chain.

@@ -253,8 +253,8 @@ smp_rst_n
 step                                Name of the step, such as ``bypass`` or ``bist_status``
 =================================== =============================================================
 
-The flush shifts 0011 repeated into every chain for twice the longest chain, 2,360 cycles at
-25 MHz, and compares 9,444 ``scan_out`` bits. Chain n starts n bits into the pattern, so
+The flush shifts 0011 repeated into every chain for twice the longest chain, 2,366 cycles at
+25 MHz, and compares 9,467 ``scan_out`` bits. Chain n starts n bits into the pattern, so
 neighbouring chains carry different sequences. Apply the first line's levels at least 200 ns
 before its first clock edge.
 

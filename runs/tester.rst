@@ -19,6 +19,12 @@ tap-replay-fails  2,783  147 tdo          1 in each run two FAILs 11.7 s
 scan-replay-fails 2,360  9,444 scan_out   590, then 1   two FAILs 2.8 s
 ================= ====== ================ ============= ========= =========
 
+These are the runs on the routed netlist of the layout signed off at 6965aa8. On the layout built
+from commit 5c6e384, whose RTL changes add 25 flops, the regenerated flush has 2,366 cycles and
+9,467 compared bits. ``make tap-replay`` and ``make scan-replay`` passed there inside ``make
+signoff`` (0 bits wrong), and ``make scan-replay-fails`` failed both copies as it should: 592
+wrong bits on chain 2 with ``trst_n`` low, then 1 for the flipped bit.
+
 The times are those of one run each on two cores, from an empty ``build/tester`` and including
 the simulator's compile. ``make tap-replay`` ends with::
 
