@@ -20,3 +20,5 @@ sign-off 1dc8224,routed,0.321,0.000,0.075,,9613,1169300
 sign-off 2face14,routed,0.321,0.000,0.075,,0,1169300
 routing eco f23ba6e,routed,0.161,0.000,0.077,,,
 sign-off 6965aa8,routed,0.161,0.000,0.077,,0,1169290
+build 5c6e384 (release attempt),routed,,,,,,
+partial sign-off 5c6e384,routed,0.064,0.000,0.010,,,1170600

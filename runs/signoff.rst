@@ -168,6 +168,46 @@ their figures with it. The worst setup path now starts at strip 0's SRAM (+0.161
 trim clocks it 0.17 ns later than before. The functional drop is 0.587% on VDD and 0.550% on
 VSS.
 
+Release attempt at 5c6e384
+--------------------------
+
+The review cases T1 to T6 changed the RTL in three units (``delay_line``, ``hop_sched``,
+``jtag_tap``). The layout was built again, and ``make signoff`` with ``SIGNOFF_FLAGS="--release
+--record"`` was run in a fresh checkout of commit 5c6e384 with an empty ``HOME``. The layout and
+GDS came out byte for byte as in a trial build of the same RTL (routed DEF 9e53959ad646). The
+sign-off itself stopped before any check::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+It renews ``runs/signoff.csv`` only in a run without ``--release``, and a release compares its
+figures with that file, which still holds those of 6965aa8. The own checks that followed in the
+same command passed, except drop, current-check and clock-check, which need the sign-off's
+parasitics and so failed::
+
+    check_floorplan: PASS utilization: 54.0% without the scan twins, 61.4% as placed, 52% +- 4 wanted
+    CAPTURE PASS: 900 patterns, 9461 flops each, 713347 captured changes, no mismatch
+    xsim: 26527 pin checks through clk cycle 13250, 0 with unknown pins
+    PINOUT PASS
+    TAP REPLAY PASS: 2783 cycles, 147 tdo bits compared, none wrong
+    SCAN REPLAY PASS: 2366 cycles, 9467 scan_out bits compared, none wrong
+    own-checks: failed: drop current-check clock-check
+
+``make handoff`` then wrote and read back every view. A sign-off of the same build with every
+check but DRC, LVS and the record followed (``partial sign-off 5c6e384``, 21 minutes)::
+
+    PASS  slack        78 of 78 items passed, 250 s
+    PASS  mutants      2 of 2 items passed, 1061 s
+    PASS  ir           2 of 2 items passed, 1064 s
+    PASS  faults       1 of 1 items passed, 183 s
+    figures: ... synth_cells=61874 ... power_mw=101.32 ... setup_slack_ns=0.0644 hold_slack_ns=0.009587 ...
+    SIGNOFF PARTIAL courser_chip (not signed off): 28 passed; not run: frozen, drc, lvs, rebuilt, levels, record
+
+Nothing failed in it. Hold fell from +0.077 to +0.010 ns and setup from +0.161 to +0.064 ns. The
+drop is 0.586% on VDD and 0.579% on VSS. Not run on this layout: DRC, LVS, the record, and the own
+drop, current-density and clock checks. The next work is a whole ``make signoff
+SIGNOFF_FLAGS=--record``, its commit of ``runs/signoff.csv``, and then the release run with
+``--release`` alone.
+
 Figures of the first runs
 -------------------------
 
