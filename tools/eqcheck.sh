@@ -1,10 +1,16 @@
 #!/usr/bin/env bash
 # Equivalence of a netlist with the RTL
+# With EQUIV_THROUGH naming the netlist that synthesis wrote, the proof goes in two steps: that
+# netlist against the RTL, guided by the stages of its synthesis, and then the given netlist
+# against it, register by register. Both must pass. Straight against the RTL, the placed netlist
+# of the RTL with the held restarts and the cleared BIST request was still searching after 38
+# minutes, where each step takes about a minute.
 set -euo pipefail
 
 netlist=$1
 work=$2
 stages=$3
+synthesized=${EQUIV_THROUGH:-$netlist}
 lanes=${LANES:-2}
 EQUIV=${EQUIV:-eqcheck}
 SYNTH=${SYNTH:-gatesyn}
@@ -12,7 +18,7 @@ THREADS=${THREADS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 # Check the inputs
-for input in "$netlist" "$stages/hints.lec" design.json; do
+for input in "$netlist" "$synthesized" "$stages/hints.lec" design.json; do
   if [ ! -e "$input" ]; then
     echo "eqcheck: missing $input" >&2
     exit 1
@@ -51,9 +57,13 @@ mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("de
 # The RTL ties scan_out low and the stitching wires it to the chains, so the scan output pads are
 # driven low in the copy, as in the RTL. The checker compares pads at their pins like macros, so
 # a constant on the scan_en pin would stop at its pad; the scan enable of every scan flop is tied
-# low in the copy instead. Only the functional mode is compared.
-echo "eqcheck: copying $netlist"
-python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
+# low in the copy instead, and its scan data input too, which a flop with its scan enable low never
+# reads. Only the functional mode is compared. With the scan data left on the chains, the lockup
+# latches between clock domains had no partner in the RTL, and the search for a register relation
+# had not ended after 38 minutes, where the synthesized netlist passed in a minute.
+copy_netlist() {
+echo "eqcheck: copying $1"
+python3 - "$1" "$2" <<'PYTHON'
 import re
 import sys
 
@@ -64,9 +74,15 @@ if count != 8:
     sys.exit(f"eqcheck: found {count} scan_out pads in the netlist, not 8")
 flop = re.compile(r"(sg13g2_sdfrbpq?_\d\s[^;]*?\.SCE\()([^()]*?)(\))", re.S)
 text, count = flop.subn(r"\g<1>1'b0\g<3>", text)
+data = re.compile(r"(sg13g2_sdfrbpq?_\d\s[^;]*?\.SCD\()([^()]*?)(\))", re.S)
+text, data_count = data.subn(r"\g<1>1'b0\g<3>", text)
+if data_count != count:
+    sys.exit(f"eqcheck: {count} scan enables but {data_count} scan data inputs tied")
 print(f"eqcheck: {count} scan flops held in functional mode")
 open(sys.argv[2], "w").write(text)
 PYTHON
+}
+copy_netlist "$synthesized" "$work/in/net.v"
 
 # Let an x of the RTL match any value where the reference holds one
 golden_x=free
@@ -76,6 +92,15 @@ fi
 
 # Copy the stages that guide the search
 cp -r "$stages" "$work/in/stages"
+
+# List the libraries for the jobs
+liberty_list="["
+separator=""
+for lib in "${libs[@]}"; do
+  liberty_list+="$separator'$lib'"
+  separator=", "
+done
+liberty_list+="]"
 
 # Write the job
 # Registers are compared from the reset on, since those that reset to 1 are stored inverted (the
@@ -90,13 +115,7 @@ cp -r "$stages" "$work/in/stages"
   echo "  - ['in/net.v', 'in/ref.v.boxes']"
   echo "verilog_design1_top: 'courser_chip'"
   echo "verilog_design2_top: 'courser_chip'"
-  printf "liberty_files: ["
-  separator=""
-  for lib in "${libs[@]}"; do
-    printf "%s'%s'" "$separator" "$lib"
-    separator=", "
-  done
-  echo "]"
+  echo "liberty_files: $liberty_list"
   echo "mode: replace"
   echo "reset: {rst_n: 0, smp_rst_n: 0, trst_n: 0}"
   echo "reset_cycles: 4"
@@ -113,15 +132,48 @@ cp -r "$stages" "$work/in/stages"
   echo "log_file: 'eqcheck.log'"
 } > "$work/job.yaml"
 
-# Prove
-echo "eqcheck: proving $(basename "$netlist") against the RTL in $work"
-cd "$work"
-status=0
-"$EQUIV" --config job.yaml > run.log 2>&1 || status=$?
-tail -5 run.log
-cd "$root"
-if [ "$status" -ne 0 ]; then
-  echo "eqcheck: FAIL (exit $status)" >&2
-  exit 1
+# Run one proof in its folder
+prove() {
+  local folder=$1 what=$2 status=0
+  echo "eqcheck: proving $what in $folder"
+  cd "$folder"
+  "$EQUIV" --config job.yaml > run.log 2>&1 || status=$?
+  tail -5 run.log
+  cd "$root"
+  if [ "$status" -ne 0 ]; then
+    echo "eqcheck: FAIL (exit $status)" >&2
+    exit 1
+  fi
+}
+prove "$work" "$(basename "$synthesized") against the RTL"
+
+# Prove the netlist against the synthesized netlist, register by register
+# Both copies hold the scan enables low, as above. The registers keep the names that synthesis
+# gave them, so they are paired one to one and compared from the first frame, which is stricter
+# than the reset-based comparison with the RTL; the chain of the two proofs then holds from the
+# RTL to the netlist.
+if [ "$synthesized" != "$netlist" ]; then
+  step=$work/netlist
+  mkdir -p "$step/in"
+  cp "$work/in/net.v" "$step/in/synthesized.v"
+  copy_netlist "$netlist" "$step/in/net.v"
+  {
+    echo "input_paths:"
+    echo "  - ['in/synthesized.v']"
+    echo "  - ['in/net.v']"
+    echo "verilog_design1_top: 'courser_chip'"
+    echo "verilog_design2_top: 'courser_chip'"
+    echo "liberty_files: $liberty_list"
+    echo "mode: strict"
+    echo "clock: ['clk', 'smp_clk', 'tck']"
+    echo "control_rule: off"
+    echo "constants: {scan_en: 0, test_mode: 0}"
+    echo "ignored_cells: ['sg13g2_Corner']"
+    echo "threads: $THREADS"
+    echo "budget_wall_s: 3600"
+    echo "report_json: 'report.json'"
+    echo "log_file: 'eqcheck.log'"
+  } > "$step/job.yaml"
+  prove "$step" "$(basename "$netlist") against the synthesized netlist"
 fi
 echo "eqcheck: PASS"
