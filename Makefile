@@ -15,7 +15,7 @@ SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/courser_chip.v
 PLACED_NETLIST ?= build/flow/placed/courser_chip.v
 
-.PHONY: all synth synth-lanes4 synth-units equiv early early-placed model-test bench ci signoff own-checks clean
+.PHONY: all synth synth-lanes4 synth-units equiv equiv-fails early early-placed model-test bench ci signoff own-checks clean
 .DELETE_ON_ERROR:
 
 all: synth
@@ -82,9 +82,23 @@ place:
 	@false
 endif
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed netlist with the RTL, through the synthesized netlist
 equiv: $(PLACED_NETLIST) $(NETLIST)
-	$(call equiv_run,$(PLACED_NETLIST),build/equiv,$(SYNTH_DIR)/stages)
+	EQUIV_THROUGH=$(NETLIST) $(call equiv_run,$(PLACED_NETLIST),build/equiv,$(SYNTH_DIR)/stages)
+
+# Show that the equivalence proof fails on a netlist with one gate changed
+# The first two-input NAND of the placed netlist becomes a NOR, and the proof must end with the
+# verdict 'not equivalent' (exit 1); no answer (exit 2) does not count as seen failing.
+EQUIV_FAILS_DIR := build/equiv_fails
+equiv-fails: $(PLACED_NETLIST) $(NETLIST)
+	@mkdir -p $(EQUIV_FAILS_DIR)
+	sed '0,/^ *sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $(PLACED_NETLIST) > $(EQUIV_FAILS_DIR)/faulty.v
+	! cmp -s $(PLACED_NETLIST) $(EQUIV_FAILS_DIR)/faulty.v
+	! EQUIV_THROUGH=$(NETLIST) $(call equiv_run,$(EQUIV_FAILS_DIR)/faulty.v,$(EQUIV_FAILS_DIR)/work,$(SYNTH_DIR)/stages) \
+		> $(EQUIV_FAILS_DIR)/run.log 2>&1
+	@grep -q 'FAIL (exit 1)' $(EQUIV_FAILS_DIR)/run.log \
+		|| { tail -8 $(EQUIV_FAILS_DIR)/run.log; echo "equiv-fails: the proof did not find the changed gate" >&2; false; }
+	@echo "equiv-fails: the proof found the changed gate: $$(grep 'FAIL (exit' $(EQUIV_FAILS_DIR)/run.log)"
 
 # Constraints and taps on the placed layout
 early-placed:
@@ -98,6 +112,7 @@ ci:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory equiv-fails
 	$(MAKE) --no-print-directory early-placed
 	$(MAKE) --no-print-directory check-floorplan-fails
 	$(MAKE) --no-print-directory macros-fails
