@@ -124,6 +124,19 @@ to the RTL in 11 seconds. The check was seen to fail on a copy of that placed ne
 the two inputs of the gate before ``u_framer.rpt_data[0]`` were swapped (exit 1, not
 equivalent, after a minute).
 
+After the RTL changes for the restart and BIST cases, the same one-step proof of the placed
+netlist gave no answer: in CI at ea728fe the search for a register relation used up its share
+after 2,306 seconds (exit 2), with the three lockup latches reported without partner, and a run
+on the placed netlist of 5c6e384 was still searching after 30 minutes. The synthesized netlist of
+the same RTL passed in about a minute, and the placed netlist passed against the synthesized one
+register by register, once the scan data inputs were held low as well as the scan enables. The
+equivalence script now takes that route: synthesized netlist against the RTL, then placed
+netlist against the synthesized one in mode strict. Both steps passed on the placed netlist of
+5c6e384 and in CI at 7c4fe0f. ``make equiv-fails`` turns the first two-input NAND of the placed
+netlist into a NOR; the second step then ended with 'not equivalent' (exit 1) and named the
+changed gate. The two steps are a chain of proofs, not one proof from the RTL to the placed
+netlist.
+
 The crossing check cannot run on a netlist alone, so it was run on an unplaced DEF of the
 synthesized netlist. It failed the reset entry in the functional and BIST modes: the test-mode
 bypass in ``reset_sync`` is synthesized as gates with a consensus term, so a path from the raw
