@@ -320,37 +320,40 @@ a net the netlist lacks.
 What was produced and checked
 -----------------------------
 
-``make handoff`` was run on the routed layout that ``make signoff`` built in a clean checkout of
-commit 5c6e384 (routed DEF with SHA-256 prefix 9e53959ad646, GDS 5b0d0a184b57). It wrote every view
-above and then ran ``make handoff-check``, which passed. The netlist, the abstract and all three
-timing views have the same 69 ports (65 signals and four supplies), the abstract and the GDS are
-2,800 by 2,480 um, all three SPEF were read with no unresolved node, and each mode's constraints
-were read with its clocks (clk, smp_clk and tck, and rpt_clk in every mode but shift). ``make
-handoff-check-fails`` was not run again on these views.
+``make handoff`` was run on the routed layout of release 1.0, which ``make signoff`` built in a
+clean checkout of commit 4c5849d (``release run 4c5849d``: routed DEF with SHA-256 prefix
+8bbc3256f60c, GDS 0427313f195e). It wrote every view above and then ran ``make handoff-check``,
+which passed; ``make handoff-check`` was also run again on its own and passed. The hand-off GDS is
+the signed-off GDS, byte for byte. The netlist, the abstract and all three timing views have the
+same 69 ports (65 signals and four supplies), the abstract and the GDS are 2,800 by 2,480 um, all
+three SPEF were read with no unresolved node, and each mode's constraints were read with its
+clocks (clk, smp_clk and tck, and rpt_clk in every mode but shift). ``make handoff-check-fails``
+was not run again on these views.
 
-The sessions that wrote the timing views reported these worst slacks of the whole die in the func
-mode. They come from the hand-off's own extraction and are not the sign-off's.
+The sessions that wrote the timing views, one session for each corner, reported these worst
+slacks of the whole die in the func mode. They come from the hand-off's own extraction and are not
+the sign-off's.
 
 =================== ============= ============
 Corner              Setup (ns)    Hold (ns)
 =================== ============= ============
-slow_1p08V_125C     0.200         0.101
-typ_1p20V_25C       1.489         0.040
-fast_1p32V_m40C     1.349         0.014
+slow_1p08V_125C     0.201         0.165
+typ_1p20V_25C       1.489         0.095
+fast_1p32V_m40C     1.349         0.048
 =================== ============= ============
 
 ``make handoff-compare`` compares each timing view with flat timing of the routed netlist, with the
-same SPEF and constraints, by the worst setup and hold slack at every port, and prints both. The
-figures below come from its run on an earlier routing (routed DEF 46ea8a44043c), not on the views
-above. The view matches flat timing to within 3 ps on ``smp_data``, ``smp_tag``, ``tms``, ``tdi``
-and ``tdo`` at every corner. Elsewhere it differs as follows (view less flat, in ns):
+same SPEF and constraints, by the worst setup and hold slack at every port, and prints both. It was
+run on the views above, after the release run. The view matches flat timing to within 4 ps on
+``smp_data``, ``smp_tag``, ``tms``, ``tdi`` and ``tdo`` at every corner. Elsewhere it differs as
+follows (view less flat, in ns):
 
 =================== ================ ================ ================ ==========================
 Ports               slow             typ              fast             Cause
 =================== ================ ================ ================ ==========================
 rpt_data, rpt_valid -0.18 to -0.16   -0.12 to -0.11   -0.08 to -0.07   Setup, view pessimistic
-rpt_data, rpt_valid -8.7             -8.6             -8.6             Hold multicycle left out
-scan_in             +1.40 to +1.62   +0.85 to +0.98   +0.52 to +0.60   Scan link bound left out
+rpt_data, rpt_valid -8.7 to -8.6     -8.6             -8.6 to -8.5     Hold multicycle left out
+scan_in             +1.40 to +1.62   +0.85 to +0.98   +0.52 to +0.61   Scan link bound left out
 rst_n, smp_rst_n,   +0.92 to +1.00   +0.60 to +0.66   +0.41            Reset bound not reproduced
 trst_n
 =================== ================ ================ ================ ==========================
@@ -362,7 +365,7 @@ hold by up to 2.04 ns (slow), 1.39 ns (typ) and 1.00 ns (fast), where flat timin
 6.6 ns to spare. If you time the die from the views, set the same hold multicycle on ``rpt_data``
 and ``rpt_valid`` against ``rpt_clk``. The ``scan_in`` and reset bounds are limits inside the die
 (``set_max_delay`` to the scan links, and from the reset pins to their synchronizers), which flat
-timing meets with 0.87 ns and 6.6 ns to spare at the slow corner. ``scan_out`` has no arcs in the
+timing meets with 0.87 ns and 6.59 ns to spare at the slow corner. ``scan_out`` has no arcs in the
 views, because it is held low in the func mode.
 
 The following were not checked:
