@@ -22,3 +22,5 @@ routing eco f23ba6e,routed,0.161,0.000,0.077,,,
 sign-off 6965aa8,routed,0.161,0.000,0.077,,0,1169290
 build 5c6e384 (release attempt),routed,,,,,,
 partial sign-off 5c6e384,routed,0.064,0.000,0.010,,,1170600
+record run 7c4fe0f,routed,0.064,0.000,0.045,,,1170522
+release run 4c5849d,routed,0.064,0.000,0.045,,0,1170522

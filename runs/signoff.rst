@@ -208,6 +208,64 @@ drop, current-density and clock checks. The next work is a whole ``make signoff
 SIGNOFF_FLAGS=--record``, its commit of ``runs/signoff.csv``, and then the release run with
 ``--release`` alone.
 
+Record run 7c4fe0f
+------------------
+
+On the layout of 5c6e384 the own clock check had found strip 4 and the report queue clocked
+0.274 and 0.243 ns ahead of the registers, below the plan's 0.3 to 0.5 ns. The trim after routing
+had measured their lead at the input of a buffer that the tree step hung below each of their
+clock buffers. With the trim measuring at the SRAM pins (commit 7c4fe0f), the route stage was run
+again on the placement of 5c6e384, whose inputs are unchanged; the routed DEF has SHA-256 prefix
+8bbc3256f60c. ``make signoff`` with ``SIGNOFF_FLAGS="--record --only ..."``, naming every check but
+DRC and LVS, then passed 28 checks and wrote ``runs/signoff.csv``, which was committed as 4c5849d::
+
+    PASS  slack        78 of 78 items passed, 193 s
+    PASS  ir           2 of 2 items passed, 1111 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL courser_chip (not signed off): 28 passed; not applicable: record; not run: frozen, drc, lvs, rebuilt, levels
+
+Setup is +0.064 ns and hold +0.045 ns (+0.010 ns at 5c6e384), and the power 101.3 mW, 2.5% above
+the record of 6965aa8. Every own check passed after it, the clock check with strip 4 at 0.401 ns
+and the queue at 0.431 ns.
+
+Release run 4c5849d (release 1.0)
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit 4c5849d with an empty
+``build/`` and an empty ``HOME``, followed by ``make handoff`` and ``make handoff-check``; the
+whole script took 74 minutes. The routed DEF is the record run's, byte for byte (8bbc3256f60c).
+The GDS (0427313f195e) differs from the record run's only in the time stamp of its header, and a
+layout comparison of the two found them identical. The sign-off ended::
+
+    PASS  equiv        6 of 6 items passed, 147 s
+    PASS  slack        78 of 78 items passed, 168 s
+    PASS  routing      6 of 6 items passed, 825 s
+    PASS  ir           2 of 2 items passed, 1036 s
+    PASS  lvs          25 of 25 items passed, 1785 s
+    PASS  drc          3 of 3 items passed, 1790 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS courser_chip: 31 passed; not applicable: frozen, rebuilt, levels
+
+and the own checks after it::
+
+    CAPTURE PASS: 900 patterns, 9461 flops each, 713347 captured changes, no mismatch
+    xsim: 26527 pin checks through clk cycle 13250, 0 with unknown pins
+    PASS func at typ, 1.25 times its load, VDD drop 0.732% against 2.00%
+    CURRENT PASS
+    clock_check: clk: 9211 registers, insertion delay 2.405 to 2.708 ns, mean 2.511 ns, skew 0.304 ns
+    CLOCK PASS: every check passed
+    TAP REPLAY PASS: 2783 cycles, 147 tdo bits compared, none wrong
+    SCAN REPLAY PASS: 2366 cycles, 9467 scan_out bits compared, none wrong
+    own-checks: every check passed
+    signoff: the sign-off and every own check passed
+
+Its figures: setup +0.064 ns (slow corner, every mode but shift), hold +0.045 ns (fast corner),
+power 101.3 mW in the workload, static drop 0.586% on VDD, 61,874 cells from synthesis, 0 DRC
+violations, LVS 25 of 25, mutants 26 of 30 and 17 of 20. The bench note said its runs took 52 s
+in all, over the 40 s that keeps the gate-level and mutant runs short; the machine was loaded
+by other runs at the time. Commit 4c5849d is tagged ``v1.0``.
+
 Figures of the first runs
 -------------------------
 
