@@ -23,7 +23,10 @@ These are the runs on the routed netlist of the layout signed off at 6965aa8. On
 from commit 5c6e384, whose RTL changes add 25 flops, the regenerated flush has 2,366 cycles and
 9,467 compared bits. ``make tap-replay`` and ``make scan-replay`` passed there inside ``make
 signoff`` (0 bits wrong), and ``make scan-replay-fails`` failed both copies as it should: 592
-wrong bits on chain 2 with ``trst_n`` low, then 1 for the flipped bit.
+wrong bits on chain 2 with ``trst_n`` low, then 1 for the flipped bit. In the release run of 4c5849d, whose
+netlist has the same flops and chains, both replays passed again inside ``make signoff``: 147 of
+147 ``tdo`` bits and 9,467 of 9,467 ``scan_out`` bits, none wrong. The failing copies were not
+run again there.
 
 The times are those of one run each on two cores, from an empty ``build/tester`` and including
 the simulator's compile. ``make tap-replay`` ends with::
