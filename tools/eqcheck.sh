@@ -62,8 +62,8 @@ mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("de
 # latches between clock domains had no partner in the RTL, and the search for a register relation
 # had not ended after 38 minutes, where the synthesized netlist passed in a minute.
 copy_netlist() {
-echo "eqcheck: copying $1"
-python3 - "$1" "$2" <<'PYTHON'
+  echo "eqcheck: copying $1"
+  python3 - "$1" "$2" <<'PYTHON'
 import re
 import sys
 
@@ -72,13 +72,13 @@ pad = re.compile(r"(sg13g2_IOPadOut4mA\s+u_pad_scan_out_\d+\s*\(.*?\.c2p\()([^()
 text, count = pad.subn(r"\g<1>1'b0\g<3>", text)
 if count != 8:
     sys.exit(f"eqcheck: found {count} scan_out pads in the netlist, not 8")
-flop = re.compile(r"(sg13g2_sdfrbpq?_\d\s[^;]*?\.SCE\()([^()]*?)(\))", re.S)
-text, count = flop.subn(r"\g<1>1'b0\g<3>", text)
-data = re.compile(r"(sg13g2_sdfrbpq?_\d\s[^;]*?\.SCD\()([^()]*?)(\))", re.S)
-text, data_count = data.subn(r"\g<1>1'b0\g<3>", text)
-if data_count != count:
-    sys.exit(f"eqcheck: {count} scan enables but {data_count} scan data inputs tied")
-print(f"eqcheck: {count} scan flops held in functional mode")
+tied = {}
+for pin in ("SCE", "SCD"):
+    flop = re.compile(rf"(sg13g2_sdfrbpq?_\d\s[^;]*?\.{pin}\()([^()]*?)(\))", re.S)
+    text, tied[pin] = flop.subn(r"\g<1>1'b0\g<3>", text)
+if tied["SCD"] != tied["SCE"]:
+    sys.exit(f"eqcheck: {tied['SCE']} scan enables but {tied['SCD']} scan data inputs tied")
+print(f"eqcheck: {tied['SCE']} scan flops held in functional mode")
 open(sys.argv[2], "w").write(text)
 PYTHON
 }
@@ -93,43 +93,45 @@ fi
 # Copy the stages that guide the search
 cp -r "$stages" "$work/in/stages"
 
-# List the libraries for the jobs
-liberty_list="["
-separator=""
-for lib in "${libs[@]}"; do
-  liberty_list+="$separator'$lib'"
-  separator=", "
-done
-liberty_list+="]"
+# Write the keys that both jobs share
+# The corner cells have no pins and no timing view, and the checker refuses the stand-in library
+# that holds them, so they are dropped. Three clocks make the pulse rule unusable, so glitches and
+# crossings are left to the crossing check and the testbench. scan_en and test_mode are held at 0
+# to compare the functional mode.
+shared_keys() {
+  local separator=""
+  echo "verilog_design1_top: 'courser_chip'"
+  echo "verilog_design2_top: 'courser_chip'"
+  printf "liberty_files: ["
+  for lib in "${libs[@]}"; do
+    printf "%s'%s'" "$separator" "$lib"
+    separator=", "
+  done
+  echo "]"
+  echo "clock: ['clk', 'smp_clk', 'tck']"
+  echo "control_rule: off"
+  echo "constants: {scan_en: 0, test_mode: 0}"
+  echo "ignored_cells: ['sg13g2_Corner']"
+  echo "threads: $THREADS"
+  echo "budget_wall_s: 3600"
+  echo "report_json: 'report.json'"
+  echo "log_file: 'eqcheck.log'"
+}
 
 # Write the job
 # Registers are compared from the reset on, since those that reset to 1 are stored inverted (the
-# kit has no flop with a set pin that has a scan twin) and x of the RTL may take any value. Three
-# clocks make the pulse rule unusable, so glitches and crossings are left to the crossing check
-# and the testbench. scan_en and test_mode are held at 0 to compare the functional mode. The
-# corner cells have no pins and no timing view, and the checker refuses the stand-in library that
-# holds them, so they are dropped.
+# kit has no flop with a set pin that has a scan twin) and x of the RTL may take any value.
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
   echo "  - ['in/net.v', 'in/ref.v.boxes']"
-  echo "verilog_design1_top: 'courser_chip'"
-  echo "verilog_design2_top: 'courser_chip'"
-  echo "liberty_files: $liberty_list"
+  shared_keys
   echo "mode: replace"
   echo "reset: {rst_n: 0, smp_rst_n: 0, trst_n: 0}"
   echo "reset_cycles: 4"
   echo "golden_x: $golden_x"
   echo "coarse_cells: true"
-  echo "clock: ['clk', 'smp_clk', 'tck']"
-  echo "control_rule: off"
-  echo "constants: {scan_en: 0, test_mode: 0}"
-  echo "ignored_cells: ['sg13g2_Corner']"
   echo "hints: ['in/stages']"
-  echo "threads: $THREADS"
-  echo "budget_wall_s: 3600"
-  echo "report_json: 'report.json'"
-  echo "log_file: 'eqcheck.log'"
 } > "$work/job.yaml"
 
 # Run one proof in its folder
@@ -161,18 +163,8 @@ if [ "$synthesized" != "$netlist" ]; then
     echo "input_paths:"
     echo "  - ['in/synthesized.v']"
     echo "  - ['in/net.v']"
-    echo "verilog_design1_top: 'courser_chip'"
-    echo "verilog_design2_top: 'courser_chip'"
-    echo "liberty_files: $liberty_list"
+    shared_keys
     echo "mode: strict"
-    echo "clock: ['clk', 'smp_clk', 'tck']"
-    echo "control_rule: off"
-    echo "constants: {scan_en: 0, test_mode: 0}"
-    echo "ignored_cells: ['sg13g2_Corner']"
-    echo "threads: $THREADS"
-    echo "budget_wall_s: 3600"
-    echo "report_json: 'report.json'"
-    echo "log_file: 'eqcheck.log'"
   } > "$step/job.yaml"
   prove "$step" "$(basename "$netlist") against the synthesized netlist"
 fi
