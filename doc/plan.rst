@@ -42,9 +42,9 @@ BIST           mbist_ctrl,      clk        March C- sequencer and one collar bes
                mbist_collar
 ============== ================ ========== ==============================================================
 
-SRAMs, synchronizers and reset synchronizers are used only through the wrappers
-``sram_sp_512x32``, ``sram_2p_512x32``, ``sram_sp_256x64``, ``sync_2ff`` and ``reset_sync``. No
-clock is gated, so the design has no clock gate and no wrapper for one. The ports of every unit
+SRAMs, clock gates, synchronizers and reset synchronizers are used only through the wrappers
+``sram_sp_512x32``, ``sram_2p_512x32``, ``sram_sp_256x64``, ``clock_gate``, ``sync_2ff`` and
+``reset_sync``. The ports of every unit
 are listed in the units page (Courser-CSD units).
 
 Size
@@ -185,6 +185,135 @@ capture 1         0       8.474, 25, 100 ns    Launch and capture at the functio
 bist    0         0       8.474, 25, 100 ns    BIST at full rate under TAP control
 ======= ========= ======= ==================== ===========================================
 
+Clock gating
+------------
+
+Release 1.0 clocked every one of its 9,461 registers on every edge, and the workload drew
+101.3 mW at the typical corner. By the sign-off's power of each instance, the registers took
+47.7 mW, almost all of it at their clock pins (a register whose data stands still draws 3.8 to
+5.1 uW), and the clock tree 17.2 mW, 12.4 mW of it in the leaf buffers. Most registers load far
+less often than once a cycle, so release 1.1 clocks them through gates. The gates stop the clock
+at the register pins and at the tree below each gate. The target is a workload power of at most
+70 mW.
+
+Every gate is an instance of the ``clock_gate`` wrapper, which holds one ``sg13g2_slgcp_1``, a
+latch-based gate with a test enable. The test enable is ``scan_en`` in every gate, so every gated
+register shifts. Synthesis keeps each gate and infers none of its own.
+
+Enables
+~~~~~~~
+
+A register goes below a gate only if it keeps its value in some cycles in release 1.0. Its gate's
+enable is the OR of every condition under which any register of its group is assigned in 1.0:
+the unit's normal activity, every synchronous clear, restart, abort and start cycle, done, and
+writes from other units. With the enable at 0, every register of the group therefore keeps its
+value, and each register keeps its own load condition below the gate. The enables are formed from
+registers and a shallow decode of them.
+
+Some registers load on every cycle and are qualified by a valid bit: records, table writes and
+the stages of the pass setup. A register of this kind is gated on a change: its gate opens only
+in a cycle in which the new value differs from the held one, so it holds the same value in every
+cycle as in 1.0. This costs an XOR a bit and an OR tree, and is used only where the values stand
+still for long stretches.
+
+A gate over registers with an asynchronous reset is also open while the core reset is asserted,
+where its enable does not already include ``link_hold``. The reset does not need a clock, but a
+simulation that starts with the reset already low sees no falling edge, and such registers then
+take their reset values only on a clock edge.
+
+The gates, their groups and enables are listed below. The duty is the share of its clock's edges
+that reach the group's registers in the workload run of the testbench (``make gate-duty``, which
+counts the gated clock edges of the RTL). The saving is the 1.0 power of the group's registers and
+of their share of the clock tree, from the sign-off's power of each instance, times one less the
+duty.
+
+=============== ================ ===== ========= ======================================================== ======= =========
+Unit            Group            Gates Registers Enable                                                   Duty    Saving
+                                                                                                          (%)     (mW)
+=============== ================ ===== ========= ======================================================== ======= =========
+peak_detect     track (each      12    984       enter, leave or drop of channel c, ``restart_mask[c]``,  0.11    6.20
+                channel)                         ``refine_done`` for channel c, core reset
+hop_sched       stored (each     12    684       a hop of channel c enqueued                              0.05    4.02
+                channel)
+delay_line      channel (each    12    540       ``link_hold``, ``restart_all``, a lost hop of channel c, 0.15    3.28
+                channel)                         a sample of channel c, the pop of a pair of channel c
+peak_detect     finish           1     506       last evaluated slot of a pass                            0.59    3.14
+mbist_collar    read (each       11    384       the collar's own read, one cycle after it                0.00    2.76
+                collar)
+delay_line      queue            1     281       pop or push of the pair queue                            1.18    1.88
+report_framer   hold (each       4     256       a record of that source                                  0.00    1.70
+                source)
+cfg_decoder     records          1     233       a change of a record or table write register             0.12    1.59
+delay_line      decay            1     248       a change of a weighting stage register                   1.35    1.53
+cfg_decoder     control          1     208       register write, BIST start, core reset                   0.00    1.43
+chirp_gen       count (each      12    204       ``link_hold``, a sample of channel c                     0.10    1.15
+                channel)
+peak_refine     refine           1     180       start, busy, done, core reset                            2.96    1.13
+cfg_decoder     status           1     124       every counter's event, a restart due, a lost hop,        0.05    0.84
+                                                 ``link_hold`` released, RUN rising, core reset
+peak_detect     hold             1     128       magnitude slot 0 or 1 of a lane                          1.18    0.80
+peak_detect     record           1     122       decision written, refinement done while a record waits,  0.59    0.76
+                                                 core reset
+hop_sched       bank             1     122       start of a pass                                          0.59    0.71
+peak_detect     tested           1     105       a change of a tested item register                       4.13    0.69
+hop_sched       queue            1     100       abort, start, lost hop, enqueue, ``restart_all``         1.18    0.64
+peak_detect     pass             1     105       last evaluated slot, a new pass peak, core reset         0.99    0.63
+report_framer   queue            1     89        flush, queue write or read, prefetch, core reset         0.01    0.57
+chirp_gen       queue            1     79        pop or push of the chirp read queue                      2.36    0.51
+delay_line      old              1     88        a change of an oldest-pair stage register                1.35    0.51
+cfg_decoder     packet           1     65        ``link_hold``, header, payload or end word, core reset   0.20    0.45
+peak_detect     pass_info        1     64        first slot of a pass, first slot at the magnitude stage  1.18    0.40
+peak_detect     stream           1     200       valid slot at the magnitude stage                        75.52   0.39
+delay_line      terms            1     60        a change of a hop term register                          1.35    0.35
+smp_link        entry (each      8     160       write of that entry (``smp_clk``)                        0.56    0.35
+                entry)
+peak_detect     best             1     210       evaluated slot, core reset                               74.34   0.34
+mbist_ctrl      march            1     26        start, sequencing, draining, compare, core reset         0.00    0.19
+report_framer   shift            1     48        ``rpt_clk`` falling                                      50.00   0.15
+smp_link        word             1     20        read of a FIFO word                                      4.48    0.11
+peak_detect     decision         1     15        a change of a decision register                          38.71   0.06
+Total                            96    6,638                                                                      39.3
+=============== ================ ===== ========= ======================================================== ======= =========
+
+The saving of 39.3 mW is an upper bound. The tree above the gates still runs: in 1.0 the buffers
+above the leaves drew 5.0 mW, and the part of it that fed the gated registers (3.5 mW) shrinks
+only as far as the tree builder needs fewer levels for 96 gates than for 6,638 registers. Each gate
+adds its own clock pin, about 8 uW, and the enables and change compares add some logic. The
+workload is therefore expected at 62 to 67 mW. The first cut of the plan, without the finish,
+held magnitudes, records and table writes, reached only 72 to 74 mW.
+
+These stay ungated:
+
+* The lanes (``bin_lane``), the strips' read registers (``bin_store``), the dechirp pipeline, the
+  table's read register, the scheduler's slot, twiddle and bin registers and the detector's
+  magnitude pipeline. They load on every cycle, mostly with new data, and the valid-qualified
+  stages are busy 75 to 83% of the time, so a gate would save under 2 mW and change what these
+  registers hold while idle.
+* The registers at the sample and report ports and their skew group (``rpt_data``, ``rpt_valid``
+  and the ``rpt_clk`` divider), because their clock arrival is set for the port budgets.
+* Synchronizers and reset synchronizers, the TAP on ``tck``, and every valid bit and pulse that
+  loads on every cycle.
+* Every SRAM clock pin. Each SRAM has its own enable, and its clock keeps its lead of 0.3 to
+  0.5 ns ahead of the registers.
+
+The gate's latch has no reset. ``clk`` and ``smp_clk`` run during each reset, so the latch holds a
+known enable before the first edge after the release. Gated registers without a reset are all
+qualified data, as in 1.0, and reach no control output before they are loaded.
+
+A gate's clock pin is reached earlier than its registers by the tree below it, about 0.5 ns for
+one or two levels. An enable launched by a register therefore has about 7.2 ns from the launch,
+less the setup of the latch. The change compares are the longest enables, with a 24-bit addition
+ahead of the compare in the pass setup.
+
+In shift every gate is open through its test enable, so scan shift power does not fall and
+functional stays the heavier workload. In capture the functional enable decides, so a capture
+pulse reaches a gated register only when its enable is 1, as in functional mode. Gating changes
+no clock domain, so the chains and lockup latches keep their rules.
+
+The gated RTL is proved equal to the release 1.0 RTL, register by register, with the gates taken
+as enables (``make equiv-release``). The proof fails on any missing enable term, and ``make
+equiv-release-fails`` shows it failing on a copy whose chirp count gates lack ``link_hold``.
+
 Pads and floorplan
 ------------------
 
@@ -248,12 +377,11 @@ horizontally, joined to a core ring on TopMetal1 and TopMetal2 that the five VDD
 pads feed. No signal uses TopMetal1 or TopMetal2.
 
 The grid is sized for 1.25 times the heavier of the functional workload and scan shift with
-random fill. From Liberty energies (36.0 pJ a read and 42.3 pJ a write on a 512x32 port), the
-functional SRAM load is 18.6 mW and the flop clock pins draw about 12 mW, so the functional
-workload is estimated at 45 mW, about 38 mA from 1.2 V. Every SRAM enable is held off while
-``scan_en`` is 1, so shift draws no SRAM current. The drop limit is 1.6% at the workload itself,
-which is 2% at 1.25 times the load. These figures are estimates from typical Liberty until the
-power run of the final netlist.
+random fill. In release 1.0 the functional workload drew 101.3 mW at the typical corner and shift
+with random fill 33.2 mW without the pads. Every SRAM enable is held off while ``scan_en`` is 1,
+so shift draws no SRAM current, and every clock gate is open in shift, so the gates of release 1.1
+lower only the functional workload, which stays the heavier one. The drop limit is 1.6% at the
+workload itself, which is 2% at 1.25 times the load.
 
 Test
 ----
@@ -261,9 +389,9 @@ Test
 Every flip-flop becomes a scan flop in one of eight chains, stitched by location after the first
 global placement and balanced to within one flop. A lockup latch (``sg13g2_dllrq_1``) sits
 wherever a chain passes from one clock domain to another, and no chain ends on a synchronizer's
-first stage. The design gates no clock, so every flop is clocked in every cycle, in shift as in
-functional mode. The scan ports stand in the RTL with ``scan_out`` tied
-low, and are wired by the stitching.
+first stage. Gated flops are on the chains of their clock, and every gate is open in shift, so
+every flop is clocked on every shift cycle. The scan ports stand in the RTL with ``scan_out``
+tied low, and are wired by the stitching.
 
 The tester applies scan patterns as follows, one clock domain at a time for capture:
 

@@ -16,7 +16,59 @@ Module              Ports
 sync_2ff            clk, rst_n, d, q. Two flops of sg13g2_dfrbpq_1, nothing between them
 reset_sync          clk, rst_n_in (raw, asynchronous), test_mode, rst_n_out. Asserts at once, releases
                     after two clk edges, passes rst_n_in straight through while test_mode is 1
+clock_gate          clk, enable, test_enable, gated_clk. One sg13g2_slgcp_1 (``u_cell``): gated_clk is clk
+                    while the enable or test_enable, latched while clk is low, is 1
 =================== ====================================================================================
+
+Clock gates
+-----------
+
+Every unit that holds a gate takes ``scan_en`` and ties it to the test enable of each of its gates.
+The collars get it from the units that hold them. The enables, duties and savings are given in
+the plan (Courser-CSD specification, section Clock gating). The gates stand at these paths under
+``u_core``, each named ``u_gate`` in a loop and ``u_gate_<group>`` otherwise:
+
+============================================ ==========================================================
+Gate                                         Registers below it
+============================================ ==========================================================
+u_chirp.g_count[c].u_gate                    frequency[c], phase[c], parity[c]
+u_chirp.u_gate_queue                         queue_data, queue_channel, queue_parity, queue_phase,
+                                             sample_data, sample_channel, sample_parity
+u_delay.g_channel[c].u_gate                  even_sample[c], even_kept[c], hops[c], fill[c]
+u_delay.u_gate_queue                         queue_channel, queue_hop, queue_pair, serve_*
+u_delay.u_gate_old                           old_pair, old_channel, old_hop, old_new_pair
+u_delay.u_gate_decay                         decay_channel, decay_hop, decay_new_pair, weighted_sum,
+                                             weighted_carry
+u_delay.u_gate_terms                         hop_channel, hop_count, hop_d1_*, hop_d0_*
+u_sched.g_stored[c].u_gate                   stored_hop[c], stored_d1[c], stored_d0[c], stored_fresh[c]
+u_sched.u_gate_queue                         waiting, rank, fresh, waiting_count, lost_channel, lost_hop
+u_sched.u_gate_bank                          bank_*
+u_peak.u_gate_stream                         m_newest, m_middle, m_oldest, magnitude_t
+u_peak.u_gate_best                           lane_have, lane_m, lane_left, lane_right, lane_t
+u_peak.u_gate_pass_info                      input_channel, input_hop, magnitude_channel, magnitude_hop,
+                                             magnitude_threshold
+u_peak.u_gate_hold                           hold_first, hold_second
+u_peak.u_gate_finish                         finish_*
+u_peak.u_gate_tested                         test_candidate, test_m, test_left, test_right, test_k
+u_peak.u_gate_pass                           pass_have, pass_m, pass_left, pass_right, pass_k
+u_peak.u_gate_decision                       write_channel, write_state, write_count, write_new_best,
+                                             write_due
+u_peak.g_track[c].u_gate                     track_*[c]
+u_peak.u_gate_record                         record_*, det_rec, refine_channel
+u_peak.u_refine.u_gate_refine                every register of peak_refine
+u_cfg.u_gate_control                         run, decay, threshold
+u_cfg.u_gate_packet                          packet_*, payload_high, payload_low
+u_cfg.u_gate_status                          the six counters, the pending restarts, lost_pending_*
+u_cfg.u_gate_records                         rb_rec, lost_rec, restart_rec, table_wr_addr, table_wr_data
+u_framer.g_hold[s].u_gate                    hold_record[s]
+u_framer.u_gate_queue                        write_pointer, read_pointer, occupancy, prefetch_record
+u_framer.u_gate_shift                        shift_record
+u_bist.u_gate_march                          sequencing, group, port, element, step, second,
+                                             bist_active, bist_done, draining, drain_count
+u_gate_read in each of the 11 collars        read_data of the collar
+u_link.g_entry[i].u_gate (``smp_clk``)       entries[i]
+u_link.u_gate_word                           word_tag, word_data
+============================================ ==========================================================
 
 SRAM wrappers
 -------------
