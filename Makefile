@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tests/xsim.mk
+include tests/duty.mk
 .DEFAULT_GOAL := all
 
 LANES ?= 2
