@@ -137,3 +137,8 @@ reason = "synthesis joins each channel's pair parity with bit 0 of its equal fre
 [[fault]]
 patch = "tests/cases/faults/table_shift_write.patch"
 fails = "bench:run/test=jtag"
+
+# Workload power of release 1.1 at the typical corner, with the clock gates in
+[[goal]]
+figure = "power_mw"
+max = 70
