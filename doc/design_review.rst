@@ -237,3 +237,104 @@ gives what the run showed.
      - ``make scan-replay`` (the tester's flush on the routed netlist). ``make scan-replay-fails``
        runs the same flush with ``trst_n`` low, and 592 of the 1,183 compared bits of chain 2 fail,
        on no other chain.
+
+Clock gating
+------------
+
+The clock gates of release 1.1 were reviewed twice in the same way. The first review read the
+architecture's first cut of the gating and gave G1 to G4, which shaped the gating section of the
+specification. The second read the requirements and that section, with the gated RTL to check
+facts, and gave H1 to H5. Neither review ran a tool, so the cover column names the tests and runs
+that were made for each finding afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``smp_rst_n`` alone for 100 ns in mid-traffic sets ``link_hold`` for about 14 clk cycles,
+       which in 1.0 clears the frequency, phase and parity of every channel, the delay line's hop
+       and fill counts and held samples, and sets every fresh flag. Gates opened only by a
+       dechirped sample, a push or a pop leave them, so every later arrival is reported 24 samples
+       early.
+     - high
+     - Every gate's enable is the OR of every condition under which a register of its group
+       changes in 1.0. ``link_hold`` is in the enables of the chirp counts, the delay line's
+       channel state and the packet registers, and the scheduler's queue takes it through its
+       abort.
+     - The proof of the gated netlist against the 1.0 RTL (``make equiv-release``) and its
+       failure on a copy whose chirp count gates lack ``link_hold`` (``make
+       equiv-release-fails``). Testbench run ``resets`` (``smp_rst_n`` in mid-traffic).
+   * - G2
+     - RUN cleared and set while channel 2 tracks a peak: ``restart_mask`` reaches trackers whose
+       gates are shut, so no tracker is rearmed and a record that the restart should discard is
+       sent. A lost hop at fill 128 misses the fill count and the tracker. The refined offset
+       loads on ``refine_done`` 26 to 60 cycles after the pass, with the tracker's gate shut.
+     - high
+     - The tracker enables take ``restart_mask[c]``, the channel's enter, leave and drop and
+       ``refine_done`` for the channel. The delay line's channel gates take ``restart_all``, the
+       channel's lost hop and pop. The scheduler's queue takes ``restart_all`` and the lost hop.
+     - The proof against 1.0. Testbench runs ``restart_run`` (RUN cleared and set with hops
+       waiting, and a lost hop at fill 128), ``lost_hops`` and ``tones``.
+   * - G3
+     - A gate opened only while its unit is busy never starts it: the BIST sequencer leaves idle on
+       the edge where start is 1, refinement leaves IDLE on start, and the BIST run clears RUN from
+       outside the control registers.
+     - high
+     - The march gate takes start, the refinement gate start, busy and done, and the control gate
+       ``bist_start``.
+     - The proof against 1.0. Testbench runs ``bist`` and ``tones``.
+   * - G4
+     - The groups of the first cut hold about 4,576 registers and save at most about 30 mW, which
+       leaves 72 to 74 mW.
+     - high
+     - Wider groups: the finish buffer, held magnitudes, pass peak, records, item test and table
+       writes, the collars and the FIFO entries, 6,227 registers in 92 gates. The saving of each
+       gate is held against the 1.0 sign-off's power of each instance in the specification.
+     - The sign-off's workload power of the gated layout, with a table by unit and group in the
+       run records.
+   * - H1
+     - The change compare of the delay line's oldest-pair stage follows the line's read data. The
+       SRAM's access at the slow corner (6.27 to 6.69 ns), a 3-to-1 select, an XOR and an 88-bit OR
+       reach the gate's enable at -0.08 ns in synthesis with ideal clocks, before placement and the
+       gate's earlier clock take 0.5 to 1 ns more.
+     - high
+     - The pass setup stages stay ungated, as the specification states with the reason. A gate
+       opened only after a line access cannot be proved, since the proof treats the SRAM's read
+       data as free in every cycle.
+     - Worst slack of the gate enable paths in every mode and corner, reported apart (``make
+       enable-check``).
+   * - H2
+     - The registers gated on a change have no reset. In the four-state simulation of the netlist
+       the compare is unknown, the gate's latch holds an unknown enable and the gated clock goes
+       from 0 to unknown on every cycle, which the kit's flop model does not load, so the record
+       registers stay unknown for good and ``rpt_data`` goes unknown with the first record.
+     - high
+     - The registers gated on a change, and every register that their new values are formed
+       from, have an asynchronous reset, and their gates are open while the core reset is asserted.
+       The decision registers, whose new values come from the unreset finish buffer, stay ungated.
+     - ``make xsim-final`` on the synthesized netlist of the gated RTL: it failed before the change
+       and passes after it (26,527 checks, none unknown).
+   * - H3
+     - ``make equiv-release`` and ``make equiv-release-fails`` did not exist when the plan named
+       them.
+     - medium
+     - Both targets are written and run in CI.
+     - The two targets.
+   * - H4
+     - The expected 62 to 67 mW cannot start at 62: the saving of 39.3 mW leaves 62.0 mW before the
+       gates' own clock pins, the enables and the tree above the gates are counted.
+     - low
+     - The expected range is restated from the saving that is left after H1 and H2 (36.8 mW) with
+       those costs, as 65 to 69 mW.
+     - The sign-off's workload power of the gated layout.
+   * - H5
+     - The tools notes say that the RTL instantiates no clock gate.
+     - low
+     - The sentence is corrected.
+     - None needed.

@@ -210,11 +210,14 @@ writes from other units. With the enable at 0, every register of the group there
 value, and each register keeps its own load condition below the gate. The enables are formed from
 registers and a shallow decode of them.
 
-Some registers load on every cycle and are qualified by a valid bit: records, table writes and
-the stages of the pass setup. A register of this kind is gated on a change: its gate opens only
-in a cycle in which the new value differs from the held one, so it holds the same value in every
-cycle as in 1.0. This costs an XOR a bit and an OR tree, and is used only where the values stand
-still for long stretches.
+Some registers load on every cycle and are qualified by a valid bit. Two groups of them, the
+configuration unit's records and table writes and the detector's item test registers, are gated
+on a change: the gate opens only in a cycle in which the new value differs from the held one, so
+every register holds the same value in every cycle as in 1.0. This costs an XOR a bit and an OR
+tree, and is used only where the values stand still for long stretches and come from registers a
+few gates away. These registers, and every register that their new values are formed from, have
+an asynchronous reset. With an unknown register the compare would be unknown, and a four-state
+simulation of the netlist would keep an unknown gated clock and an unknown register for good.
 
 A gate over registers with an asynchronous reset is also open while the core reset is asserted,
 where its enable does not already include ``link_hold``. The reset does not need a clock, but a
@@ -244,7 +247,6 @@ delay_line      queue            1     281       pop or push of the pair queue  
 report_framer   hold (each       4     256       a record of that source                                  0.00    1.70
                 source)
 cfg_decoder     records          1     233       a change of a record or table write register             0.12    1.59
-delay_line      decay            1     248       a change of a weighting stage register                   1.35    1.53
 cfg_decoder     control          1     208       register write, BIST start, core reset                   0.00    1.43
 chirp_gen       count (each      12    204       ``link_hold``, a sample of channel c                     0.10    1.15
                 channel)
@@ -260,35 +262,39 @@ hop_sched       queue            1     100       abort, start, lost hop, enqueue
 peak_detect     pass             1     105       last evaluated slot, a new pass peak, core reset         0.99    0.63
 report_framer   queue            1     89        flush, queue write or read, prefetch, core reset         0.01    0.57
 chirp_gen       queue            1     79        pop or push of the chirp read queue                      2.36    0.51
-delay_line      old              1     88        a change of an oldest-pair stage register                1.35    0.51
 cfg_decoder     packet           1     65        ``link_hold``, header, payload or end word, core reset   0.20    0.45
 peak_detect     pass_info        1     64        first slot of a pass, first slot at the magnitude stage  1.18    0.40
 peak_detect     stream           1     200       valid slot at the magnitude stage                        75.52   0.39
-delay_line      terms            1     60        a change of a hop term register                          1.35    0.35
 smp_link        entry (each      8     160       write of that entry (``smp_clk``)                        0.56    0.35
                 entry)
 peak_detect     best             1     210       evaluated slot, core reset                               74.34   0.34
 mbist_ctrl      march            1     26        start, sequencing, draining, compare, core reset         0.00    0.19
 report_framer   shift            1     48        ``rpt_clk`` falling                                      50.00   0.15
 smp_link        word             1     20        read of a FIFO word                                      4.48    0.11
-peak_detect     decision         1     15        a change of a decision register                          38.71   0.06
-Total                            96    6,638                                                                      39.3
+Total                            92    6,227                                                                      36.8
 =============== ================ ===== ========= ======================================================== ======= =========
 
-The saving of 39.3 mW is an upper bound. The tree above the gates still runs: in 1.0 the buffers
-above the leaves drew 5.0 mW, and the part of it that fed the gated registers (3.5 mW) shrinks
-only as far as the tree builder needs fewer levels for 96 gates than for 6,638 registers. Each gate
-adds its own clock pin, about 8 uW, and the enables and change compares add some logic. The
-workload is therefore expected at 62 to 67 mW. The first cut of the plan, without the finish,
-held magnitudes, records and table writes, reached only 72 to 74 mW.
+The saving of 36.8 mW is an upper bound, which leaves 64.5 mW. In 1.0 the clock tree had 1,633
+buffers and drew 17.4 mW, counting the SRAM and report bus buffers, of which the leaf buffers drew
+12.4 mW and the buffers above them 5.0 mW. The tree above the gates still runs, and the part of
+it that fed the gated registers (3.3 mW) shrinks only as far as the tree builder needs fewer
+levels for 92 gates than for 6,227 registers. Each gate adds its own clock pin, about 8 uW, and
+the enables and change compares add some logic. The workload is therefore expected at 65 to
+69 mW. The first cut of the plan, without the finish, held magnitudes, records and table writes,
+reached only 72 to 74 mW.
 
 These stay ungated:
 
 * The lanes (``bin_lane``), the strips' read registers (``bin_store``), the dechirp pipeline, the
   table's read register, the scheduler's slot, twiddle and bin registers and the detector's
-  magnitude pipeline. They load on every cycle, mostly with new data, and the valid-qualified
-  stages are busy 75 to 83% of the time, so a gate would save under 2 mW and change what these
-  registers hold while idle.
+  magnitude pipeline and decision registers. They load on every cycle, mostly with new data, and
+  the valid-qualified stages are busy 75 to 83% of the time, so a gate would save under 2 mW and
+  change what these registers hold while idle.
+* The pass setup stages of the delay line (``old_*``, ``decay_*``, ``weighted_*`` and the hop
+  terms, 396 registers, 2.4 mW). The oldest-pair stage loads the delay line's read data, which
+  may change in any cycle as far as the registers show, so only a change compare could gate it,
+  and that compare follows an SRAM read access of up to 6.7 ns and misses setup at the gate. The
+  stages after it would need a compare behind the weighting product and the 24-bit addition.
 * The registers at the sample and report ports and their skew group (``rpt_data``, ``rpt_valid``
   and the ``rpt_clk`` divider), because their clock arrival is set for the port budgets.
 * Synchronizers and reset synchronizers, the TAP on ``tck``, and every valid bit and pulse that
@@ -302,8 +308,9 @@ qualified data, as in 1.0, and reach no control output before they are loaded.
 
 A gate's clock pin is reached earlier than its registers by the tree below it, about 0.5 ns for
 one or two levels. An enable launched by a register therefore has about 7.2 ns from the launch,
-less the setup of the latch. The change compares are the longest enables, with a 24-bit addition
-ahead of the compare in the pass setup.
+less the setup of the latch. The longest enables are the record compare behind the register
+readback multiplexer and the pass peak's 32-bit compare (``pass_replace``). The worst slack of
+the enable paths is reported apart from the rest in every mode and corner.
 
 In shift every gate is open through its test enable, so scan shift power does not fall and
 functional stays the heavier workload. In capture the functional enable decides, so a capture

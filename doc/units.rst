@@ -36,10 +36,6 @@ u_chirp.u_gate_queue                         queue_data, queue_channel, queue_pa
                                              sample_data, sample_channel, sample_parity
 u_delay.g_channel[c].u_gate                  even_sample[c], even_kept[c], hops[c], fill[c]
 u_delay.u_gate_queue                         queue_channel, queue_hop, queue_pair, serve_*
-u_delay.u_gate_old                           old_pair, old_channel, old_hop, old_new_pair
-u_delay.u_gate_decay                         decay_channel, decay_hop, decay_new_pair, weighted_sum,
-                                             weighted_carry
-u_delay.u_gate_terms                         hop_channel, hop_count, hop_d1_*, hop_d0_*
 u_sched.g_stored[c].u_gate                   stored_hop[c], stored_d1[c], stored_d0[c], stored_fresh[c]
 u_sched.u_gate_queue                         waiting, rank, fresh, waiting_count, lost_channel, lost_hop
 u_sched.u_gate_bank                          bank_*
@@ -51,8 +47,6 @@ u_peak.u_gate_hold                           hold_first, hold_second
 u_peak.u_gate_finish                         finish_*
 u_peak.u_gate_tested                         test_candidate, test_m, test_left, test_right, test_k
 u_peak.u_gate_pass                           pass_have, pass_m, pass_left, pass_right, pass_k
-u_peak.u_gate_decision                       write_channel, write_state, write_count, write_new_best,
-                                             write_due
 u_peak.g_track[c].u_gate                     track_*[c]
 u_peak.u_gate_record                         record_*, det_rec, refine_channel
 u_peak.u_refine.u_gate_refine                every register of peak_refine
