@@ -4,6 +4,7 @@
     "rtl/courser_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
     "rtl/sram_sp_512x32.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/sram_sp_256x64.sv",
