@@ -181,7 +181,8 @@ gives what the run showed.
        CONTROL packet may take. The model drops the sample too.
      - Four-state simulation with samples through the table load, then RUN, and no unknown at
        the report pins: ``make xsim-final`` failed on the routed netlist before the change and
-       passed there without the samples. On the netlist of the changed RTL it is *not run yet*.
+       passed there without the samples. On the routed netlist of the changed RTL it passed in the
+       release run of 4c5849d (26,527 pin checks, none unknown).
        ``make xsim`` on the RTL passes before and after, since an unknown condition takes the else
        branch there. Testbench run ``restart_run`` (channel 7's pair across the RUN toggle, against
        the model). Model test of the dropped pair.
