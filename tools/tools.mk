@@ -8,15 +8,21 @@ EQUIV := eqcheck
 THREADS ?= 4
 
 # Synthesis
-# $(1) is LANES and $(2) the result folder.
-synth_run = $(SYNTH) tools/synth.tcl lanes=$(1) out=$(2) threads=$(THREADS) > $(2)/synth.log 2>&1 \
-	|| { tail -30 $(2)/synth.log; false; }
+# $(1) is LANES, $(2) the result folder and $(3), where given, the RTL files in place of design.json.
+synth_run = $(SYNTH) tools/synth.tcl lanes=$(1) out=$(2) threads=$(THREADS) $(if $(3),"files=$(strip $(3))") \
+	> $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; false; }
 synth_units_run = $(SYNTH) tools/synth.tcl lanes=$(1) out=$(2) threads=$(THREADS) hierarchy=1 \
 	> $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; false; }
 
 # Equivalence
 # $(1) is the netlist, $(2) the working folder and $(3) the stages of its synthesis.
 equiv_run = EQUIV=$(EQUIV) SYNTH=$(SYNTH) THREADS=$(THREADS) tools/eqcheck.sh $(1) $(2) $(3)
+
+# Equivalence with a release, clock gates taken as enables
+# $(1) is the netlist, $(2) the working folder, $(3) the release's RTL folder and $(4) the folder
+# of its synthesis.
+equiv_release_run = EQUIV_RTL=$(3) EQUIV_THROUGH=$(4)/courser_chip.v EQUIV_GATES=as_enables \
+	$(call equiv_run,$(1),$(2),$(4)/stages)
 
 # Name the equivalence target after the tool as well
 .PHONY: eqcheck
