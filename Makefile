@@ -16,7 +16,7 @@ SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/courser_chip.v
 PLACED_NETLIST ?= build/flow/placed/courser_chip.v
 
-.PHONY: all synth synth-lanes4 synth-units equiv equiv-fails early early-placed model-test bench ci signoff own-checks clean
+.PHONY: all synth synth-lanes4 synth-units equiv equiv-fails equiv-release equiv-release-fails early early-placed model-test bench ci signoff own-checks clean
 .DELETE_ON_ERROR:
 
 all: synth
@@ -100,6 +100,52 @@ equiv-fails: $(PLACED_NETLIST) $(NETLIST)
 	@grep -q 'FAIL (exit 1)' $(EQUIV_FAILS_DIR)/run.log \
 		|| { tail -8 $(EQUIV_FAILS_DIR)/run.log; echo "equiv-fails: the proof did not find the changed gate" >&2; false; }
 	@echo "equiv-fails: the proof found the changed gate: $$(grep 'FAIL (exit' $(EQUIV_FAILS_DIR)/run.log)"
+
+# Release 1.0, taken from git
+# The release is synthesized by the current script, so that its registers carry the same names as
+# those of the current netlist.
+RELEASE := 4c5849d
+RELEASE_DIR := build/release
+RELEASE_NETLIST := $(RELEASE_DIR)/synth/courser_chip.v
+release_files = $(addprefix $(1)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json))
+
+$(RELEASE_DIR)/rtl/design.json:
+	@echo "release: extracting $(RELEASE)"
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive -o $(RELEASE_DIR)/release.tar $(RELEASE) rtl design.json
+	tar -x -f $(RELEASE_DIR)/release.tar -C $(@D)
+
+$(RELEASE_NETLIST): $(RELEASE_DIR)/rtl/design.json $(SDC) tools/synth.tcl tools/tools.mk
+	@echo "synth: release $(RELEASE), LANES=$(LANES)"
+	@mkdir -p $(@D)
+	$(call synth_run,$(LANES),$(@D),$(call release_files,$(RELEASE_DIR)/rtl))
+
+# Equivalence of the synthesized netlist with release 1.0, clock gates taken as enables
+# The release netlist is proved against the release RTL, and the current netlist against the
+# release netlist register by register.
+equiv-release: $(NETLIST) $(RELEASE_NETLIST)
+	$(call equiv_release_run,$(NETLIST),$(RELEASE_DIR)/equiv,$(RELEASE_DIR)/rtl,$(RELEASE_DIR)/synth)
+
+# Show that the release proof fails on a clock gate whose enable lacks one term
+# A copy of the RTL loses link_hold from the enable of the chirp generator's count gates, so a link
+# hold no longer clears the counts. The proof must end with 'not equivalent' (exit 1) in its second
+# step and name the register.
+RELEASE_FAILS_DIR := build/equiv_release_fails
+equiv-release-fails: $(RELEASE_NETLIST)
+	rm -rf $(RELEASE_FAILS_DIR) && mkdir -p $(RELEASE_FAILS_DIR)/rtl $(RELEASE_FAILS_DIR)/synth
+	cp -r rtl design.json $(RELEASE_FAILS_DIR)/rtl/
+	sed -i -E 's/(count_enable = )link_hold \|\| /\1/' $(RELEASE_FAILS_DIR)/rtl/rtl/chirp_gen.sv
+	@changed=$$(diff rtl/chirp_gen.sv $(RELEASE_FAILS_DIR)/rtl/rtl/chirp_gen.sv | grep -c '^>'); \
+	if [ "$$changed" -ne 1 ]; then \
+		echo "equiv-release-fails: $$changed lines of rtl/chirp_gen.sv changed, not the one count gate enable" >&2; exit 1; fi
+	@diff rtl/chirp_gen.sv $(RELEASE_FAILS_DIR)/rtl/rtl/chirp_gen.sv || true
+	@echo "synth: chirp counts without link_hold in their gate enable"
+	$(call synth_run,$(LANES),$(RELEASE_FAILS_DIR)/synth,$(addprefix $(RELEASE_FAILS_DIR)/rtl/,$(RTL)))
+	! $(call equiv_release_run,$(RELEASE_FAILS_DIR)/synth/courser_chip.v,$(RELEASE_FAILS_DIR)/work,$(RELEASE_DIR)/rtl,$(RELEASE_DIR)/synth) \
+		> $(RELEASE_FAILS_DIR)/run.log 2>&1
+	@grep -q 'FAIL (exit 1): $(RELEASE_FAILS_DIR)/synth/courser_chip.v against' $(RELEASE_FAILS_DIR)/run.log \
+		|| { tail -8 $(RELEASE_FAILS_DIR)/run.log; echo "equiv-release-fails: the proof did not find the missing term" >&2; false; }
+	@echo "equiv-release-fails: the proof found the missing term: $$(grep 'first difference' $(RELEASE_FAILS_DIR)/run.log)"
 
 # Constraints and taps on the placed layout
 early-placed:
