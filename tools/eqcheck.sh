@@ -181,8 +181,13 @@ prove() {
   "$EQUIV" --config job.yaml > run.log 2>&1 || status=$?
   tail -5 run.log
   if [ "$status" -eq 1 ]; then
-    python3 -c 'import json; print("eqcheck: first difference at", json.load(open("report.json"))["comparison"]["differences"][0]["golden"])' \
-      || true
+    python3 - <<'PYTHON' || true
+import json
+import re
+
+point = json.load(open("report.json"))["comparison"]["differences"][0]["golden"]
+print("eqcheck: first difference at", re.sub(r"\$_\w+?_(:|$)", r"\1", point))
+PYTHON
   fi
   cd "$root"
   if [ "$status" -ne 0 ]; then
