@@ -160,6 +160,8 @@ ci:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory equiv-fails
+	$(MAKE) --no-print-directory equiv-release
+	$(MAKE) --no-print-directory equiv-release-fails
 	$(MAKE) --no-print-directory early-placed
 	$(MAKE) --no-print-directory check-floorplan-fails
 	$(MAKE) --no-print-directory macros-fails
