@@ -277,9 +277,9 @@ that were made for each finding afterwards.
        sent. A lost hop at fill 128 misses the fill count and the tracker. The refined offset
        loads on ``refine_done`` 26 to 60 cycles after the pass, with the tracker's gate shut.
      - high
-     - The tracker enables take ``restart_mask[c]``, the channel's enter, leave and drop and
-       ``refine_done`` for the channel. The delay line's channel gates take ``restart_all``, the
-       channel's lost hop and pop. The scheduler's queue takes ``restart_all`` and the lost hop.
+     - The trackers' gate takes every pass that enters, leaves or is dropped, ``restart_mask``
+       and ``refine_done``. The delay line's channel gate takes ``restart_all``, the lost hop and
+       the pop. The scheduler's queue takes ``restart_all`` and the lost hop.
      - The proof against 1.0. Testbench runs ``restart_run`` (RUN cleared and set with hops
        waiting, and a lost hop at fill 128), ``lost_hops`` and ``tones``.
    * - G3
@@ -295,7 +295,7 @@ that were made for each finding afterwards.
        leaves 72 to 74 mW.
      - high
      - Wider groups: the finish buffer, held magnitudes, pass peak, records, item test and table
-       writes, the collars and the FIFO entries, 6,227 registers in 92 gates. The saving of each
+       writes, the collars and the FIFO entries, 6,227 registers in 38 gates. The saving of each
        gate is held against the 1.0 sign-off's power of each instance in the specification.
      - The sign-off's workload power of the gated layout, with a table by unit and group in the
        run records.
@@ -316,9 +316,12 @@ that were made for each finding afterwards.
        from 0 to unknown on every cycle, which the kit's flop model does not load, so the record
        registers stay unknown for good and ``rpt_data`` goes unknown with the first record.
      - high
-     - The registers gated on a change, and every register that their new values are formed
-       from, have an asynchronous reset, and their gates are open while the core reset is asserted.
-       The decision registers, whose new values come from the unreset finish buffer, stay ungated.
+     - Each gate on a change also opens on every event that sets a valid bit that qualifies its
+       registers, so that an unknown register loads a known value on a known clock edge before it
+       is read. The decision registers, whose new values come from the unreset finish buffer and
+       change in 39% of the cycles, stay ungated. (An asynchronous reset on these registers and
+       their sources also cured the run, but changed their clear pins from 1.0's, so the proof
+       against 1.0 could not pair them register by register.)
      - ``make xsim-final`` on the synthesized netlist of the gated RTL: it failed before the change
        and passes after it (26,527 checks, none unknown).
    * - H3
@@ -331,7 +334,7 @@ that were made for each finding afterwards.
      - The expected 62 to 67 mW cannot start at 62: the saving of 39.3 mW leaves 62.0 mW before the
        gates' own clock pins, the enables and the tree above the gates are counted.
      - low
-     - The expected range is restated from the saving that is left after H1 and H2 (36.8 mW) with
+     - The expected range is restated from the saving that is left after H1 and H2 (36.6 mW) with
        those costs, as 65 to 69 mW.
      - The sign-off's workload power of the gated layout.
    * - H5

@@ -212,12 +212,20 @@ registers and a shallow decode of them.
 
 Some registers load on every cycle and are qualified by a valid bit. Two groups of them, the
 configuration unit's records and table writes and the detector's item test registers, are gated
-on a change: the gate opens only in a cycle in which the new value differs from the held one, so
-every register holds the same value in every cycle as in 1.0. This costs an XOR a bit and an OR
-tree, and is used only where the values stand still for long stretches and come from registers a
-few gates away. These registers, and every register that their new values are formed from, have
-an asynchronous reset. With an unknown register the compare would be unknown, and a four-state
-simulation of the netlist would keep an unknown gated clock and an unknown register for good.
+on a change: the gate opens in a cycle in which the new value differs from the held one, so every
+register holds the same value in every cycle as in 1.0. This costs an XOR a bit and an OR tree,
+and is used only where the values stand still for long stretches and come from registers a few
+gates away. These registers have no reset, as in 1.0, so after reset their compare is unknown in
+a four-state simulation, and so is their gated clock, which the kit's flop models do not take as
+an edge. Each of these gates therefore also opens on every event that sets a valid bit that
+qualifies its registers, so that every such register loads a known value on a known clock edge
+before it is read.
+
+Each unit's per-channel registers (chirp counts, channel state of the delay line, stored hops,
+trackers, held records, FIFO entries) share one gate, and each array is written in one block as
+in 1.0. A gate per channel would keep the idle channels still while one is served, which is worth
+about 0.2 mW in all, but it splits each array across several clocks, which the sign-off's
+mutation analysis reads as a memory that it cannot model.
 
 A gate over registers with an asynchronous reset is also open while the core reset is asserted,
 where its enable does not already include ``link_hold``. The reset does not need a clock, but a
@@ -234,22 +242,20 @@ duty.
 Unit            Group            Gates Registers Enable                                                   Duty    Saving
                                                                                                           (%)     (mW)
 =============== ================ ===== ========= ======================================================== ======= =========
-peak_detect     track (each      12    984       enter, leave or drop of channel c, ``restart_mask[c]``,  0.11    6.20
-                channel)                         ``refine_done`` for channel c, core reset
-hop_sched       stored (each     12    684       a hop of channel c enqueued                              0.05    4.02
-                channel)
-delay_line      channel (each    12    540       ``link_hold``, ``restart_all``, a lost hop of channel c, 0.15    3.28
-                channel)                         a sample of channel c, the pop of a pair of channel c
+peak_detect     track            1     984       enter, leave or drop of a pass, ``restart_mask``,        1.29    6.12
+                                                 ``refine_done``, core reset
+hop_sched       stored           1     684       a hop enqueued                                           0.59    4.00
+delay_line      channel          1     540       ``link_hold``, ``restart_all``, a lost hop, a sample,    1.77    3.23
+                                                 the pop of a pair
 peak_detect     finish           1     506       last evaluated slot of a pass                            0.59    3.14
 mbist_collar    read (each       11    384       the collar's own read, one cycle after it                0.00    2.76
                 collar)
 delay_line      queue            1     281       pop or push of the pair queue                            1.18    1.88
-report_framer   hold (each       4     256       a record of that source                                  0.00    1.70
-                source)
-cfg_decoder     records          1     233       a change of a record or table write register             0.12    1.59
+report_framer   hold             1     256       a record of any source                                   0.00    1.70
+cfg_decoder     records          1     233       a change of a record or table write register, a table    0.17    1.59
+                                                 write, a readback, a lost hop, a restart due
 cfg_decoder     control          1     208       register write, BIST start, core reset                   0.00    1.43
-chirp_gen       count (each      12    204       ``link_hold``, a sample of channel c                     0.10    1.15
-                channel)
+chirp_gen       count            1     204       ``link_hold``, a sample                                  1.18    1.14
 peak_refine     refine           1     180       start, busy, done, core reset                            2.96    1.13
 cfg_decoder     status           1     124       every counter's event, a restart due, a lost hop,        0.05    0.84
                                                  ``link_hold`` released, RUN rising, core reset
@@ -257,7 +263,7 @@ peak_detect     hold             1     128       magnitude slot 0 or 1 of a lane
 peak_detect     record           1     122       decision written, refinement done while a record waits,  0.59    0.76
                                                  core reset
 hop_sched       bank             1     122       start of a pass                                          0.59    0.71
-peak_detect     tested           1     105       a change of a tested item register                       4.13    0.69
+peak_detect     tested           1     105       a change of a tested item register, an item selected     4.13    0.69
 hop_sched       queue            1     100       abort, start, lost hop, enqueue, ``restart_all``         1.18    0.64
 peak_detect     pass             1     105       last evaluated slot, a new pass peak, core reset         0.99    0.63
 report_framer   queue            1     89        flush, queue write or read, prefetch, core reset         0.01    0.57
@@ -265,20 +271,19 @@ chirp_gen       queue            1     79        pop or push of the chirp read q
 cfg_decoder     packet           1     65        ``link_hold``, header, payload or end word, core reset   0.20    0.45
 peak_detect     pass_info        1     64        first slot of a pass, first slot at the magnitude stage  1.18    0.40
 peak_detect     stream           1     200       valid slot at the magnitude stage                        75.52   0.39
-smp_link        entry (each      8     160       write of that entry (``smp_clk``)                        0.56    0.35
-                entry)
+smp_link        entry            1     160       a FIFO write (``smp_clk``)                               4.48    0.34
 peak_detect     best             1     210       evaluated slot, core reset                               74.34   0.34
 mbist_ctrl      march            1     26        start, sequencing, draining, compare, core reset         0.00    0.19
 report_framer   shift            1     48        ``rpt_clk`` falling                                      50.00   0.15
 smp_link        word             1     20        read of a FIFO word                                      4.48    0.11
-Total                            92    6,227                                                                      36.8
+Total                            38    6,227                                                                      36.6
 =============== ================ ===== ========= ======================================================== ======= =========
 
-The saving of 36.8 mW is an upper bound, which leaves 64.5 mW. In 1.0 the clock tree had 1,633
+The saving of 36.6 mW is an upper bound, which leaves 64.7 mW. In 1.0 the clock tree had 1,633
 buffers and drew 17.4 mW, counting the SRAM and report bus buffers, of which the leaf buffers drew
 12.4 mW and the buffers above them 5.0 mW. The tree above the gates still runs, and the part of
 it that fed the gated registers (3.3 mW) shrinks only as far as the tree builder needs fewer
-levels for 92 gates than for 6,227 registers. Each gate adds its own clock pin, about 8 uW, and
+levels for 38 gates than for 6,227 registers. Each gate adds its own clock pin, about 8 uW, and
 the enables and change compares add some logic. The workload is therefore expected at 65 to
 69 mW. The first cut of the plan, without the finish, held magnitudes, records and table writes,
 reached only 72 to 74 mW.

@@ -26,17 +26,17 @@ Clock gates
 Every unit that holds a gate takes ``scan_en`` and ties it to the test enable of each of its gates.
 The collars get it from the units that hold them. The enables, duties and savings are given in
 the plan (Courser-CSD specification, section Clock gating). The gates stand at these paths under
-``u_core``, each named ``u_gate`` in a loop and ``u_gate_<group>`` otherwise:
+``u_core``, each named ``u_gate_<group>``:
 
 ============================================ ==========================================================
 Gate                                         Registers below it
 ============================================ ==========================================================
-u_chirp.g_count[c].u_gate                    frequency[c], phase[c], parity[c]
+u_chirp.u_gate_count                         frequency, phase, parity
 u_chirp.u_gate_queue                         queue_data, queue_channel, queue_parity, queue_phase,
                                              sample_data, sample_channel, sample_parity
-u_delay.g_channel[c].u_gate                  even_sample[c], even_kept[c], hops[c], fill[c]
+u_delay.u_gate_channel                       even_sample, even_kept, hops, fill
 u_delay.u_gate_queue                         queue_channel, queue_hop, queue_pair, serve_*
-u_sched.g_stored[c].u_gate                   stored_hop[c], stored_d1[c], stored_d0[c], stored_fresh[c]
+u_sched.u_gate_stored                        stored_hop, stored_d1, stored_d0, stored_fresh
 u_sched.u_gate_queue                         waiting, rank, fresh, waiting_count, lost_channel, lost_hop
 u_sched.u_gate_bank                          bank_*
 u_peak.u_gate_stream                         m_newest, m_middle, m_oldest, magnitude_t
@@ -47,20 +47,20 @@ u_peak.u_gate_hold                           hold_first, hold_second
 u_peak.u_gate_finish                         finish_*
 u_peak.u_gate_tested                         test_candidate, test_m, test_left, test_right, test_k
 u_peak.u_gate_pass                           pass_have, pass_m, pass_left, pass_right, pass_k
-u_peak.g_track[c].u_gate                     track_*[c]
+u_peak.u_gate_track                          track_*
 u_peak.u_gate_record                         record_*, det_rec, refine_channel
 u_peak.u_refine.u_gate_refine                every register of peak_refine
 u_cfg.u_gate_control                         run, decay, threshold
 u_cfg.u_gate_packet                          packet_*, payload_high, payload_low
 u_cfg.u_gate_status                          the six counters, the pending restarts, lost_pending_*
 u_cfg.u_gate_records                         rb_rec, lost_rec, restart_rec, table_wr_addr, table_wr_data
-u_framer.g_hold[s].u_gate                    hold_record[s]
+u_framer.u_gate_hold                         hold_record
 u_framer.u_gate_queue                        write_pointer, read_pointer, occupancy, prefetch_record
 u_framer.u_gate_shift                        shift_record
 u_bist.u_gate_march                          sequencing, group, port, element, step, second,
                                              bist_active, bist_done, draining, drain_count
 u_gate_read in each of the 11 collars        read_data of the collar
-u_link.g_entry[i].u_gate (``smp_clk``)       entries[i]
+u_link.u_gate_entry (``smp_clk``)            entries
 u_link.u_gate_word                           word_tag, word_data
 ============================================ ==========================================================
 
