@@ -28,6 +28,10 @@ equiv_release_run = EQUIV_RTL=$(3) EQUIV_THROUGH=$(4)/courser_chip.v EQUIV_GATES
 .PHONY: eqcheck
 eqcheck: equiv
 
+# RTL simulation of a testbench
+# $(1) is the file list and $(2) the top; plusargs follow the call.
+sim_rtl_run = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
+
 # Gate-level simulation
 # $(1) is the file list and $(2) the top. The kit's cell models run without their specify blocks.
 sim_gate_run = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --build-threads $(THREADS)
