@@ -3,6 +3,7 @@
 include tools/tools.mk
 include tests/xsim.mk
 include tests/duty.mk
+include tests/gating.mk
 .DEFAULT_GOAL := all
 
 LANES ?= 2
