@@ -142,3 +142,17 @@ fails = "bench:run/test=jtag"
 [[goal]]
 figure = "power_mw"
 max = 70
+
+# Clock gating cases of the reference model, played by the main testbench through +cases= and by
+# the link reset testbench
+[[extra_bench]]
+top = "courser_tb"
+files = ["tb/courser_tb_pkg.sv", "tb/sample_host.sv", "tb/report_monitor.sv", "tb/jtag_host.sv", "tb/courser_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=restart_run +cases=tests/cases/gating/run_restart", "+test=restart_run +cases=tests/cases/gating/lost_hop"]
+
+[[extra_bench]]
+top = "link_reset_tb"
+files = ["tb/courser_tb_pkg.sv", "tb/sample_host.sv", "tb/report_monitor.sv", "tb/jtag_host.sv", "tb/gating/link_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+cases=tests/cases/gating/link_reset"]
