@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_latency.tcl]
 
 proc rise_arrival {pin} {
   return [get_property $pin arrival_max_rise]
@@ -32,25 +33,6 @@ proc is_tree_cell {cell} {
 
 proc net_loads {net} {
   return [get_pins -quiet -of_objects $net -filter "direction==input"]
-}
-
-# Collect the register clock pins below a clock's root net
-proc tree_registers {root_net} {
-  set registers {}
-  set queue [list $root_net]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach pin [net_loads $net] {
-      set cell [get_cells -of_objects $pin]
-      if {[is_tree_cell $cell]} {
-        lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
-      } elseif {![string match RM_IHPSG13_* [get_property $cell ref_name]]} {
-        lappend registers $pin
-      }
-    }
-  }
-  return $registers
 }
 
 # List the nets from a sink's net up to the root, each with its driver and polarity
@@ -245,7 +227,7 @@ proc move_clock_pins {pins net} {
 # Measure the clk tree
 set block [ord::get_db_block]
 set clock_root [get_nets -of_objects [get_pins u_pad_clk/p2c]]
-set clock_registers [tree_registers $clock_root]
+set clock_registers [clock_sinks $clock_root registers]
 set clock_mean [mean_arrival $clock_registers]
 puts [format "cts: clk reaches %d register clock pins, mean arrival %.3f ns" \
   [llength $clock_registers] $clock_mean]
@@ -375,7 +357,7 @@ foreach group $sram_groups level $sram_levels {
 report_port_registers $report "report cluster" $report_clock_pins $clock_mean
 
 set sample_root [get_nets -of_objects [get_pins u_pad_smp_clk/p2c]]
-set sample_mean [mean_arrival [tree_registers $sample_root]]
+set sample_mean [mean_arrival [clock_sinks $sample_root registers]]
 set capture_cells [get_fanout -from [get_ports {smp_data[*] smp_tag[*]}] -endpoints_only \
   -only_cells]
 report_port_registers $report "sample capture" [get_pins -of_objects $capture_cells \

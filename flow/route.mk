@@ -53,7 +53,7 @@ endif
 FORCE:
 
 # Build the clock trees and repair timing on them
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl \
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/clock_latency.tcl \
 		$(ROUTE_STAMPS)/clock_tree.sha256
 	$(ROUTE_MAKE) do-4_1_cts do-4_cts
 	@grep -h '^cts:' $(FLOW_WORK)/logs/ihp-sg13g2/courser_chip/$(FLOW_VARIANT)/4_1_cts.log

@@ -64,24 +64,15 @@ set register_mean [mean_latency [register_clock_pins clk] $half_period]
 
 # Collect the SRAM clock pins that a buffer drives
 # The tree step may hang a further buffer below an SRAM's clock buffer to bring it to its aim, so
-# the net is followed through buffers and delay cells down to the SRAM pins. Measured at the first
+# the pins are found below every buffer and delay cell of the branch. Measured at the first
 # buffer's input instead, strip 4 and the report queue were judged at 0.40 ns and came out at
 # 0.27 and 0.24 ns.
 proc sram_clock_pins {buffer_name} {
-  set pins {}
-  set nets [list [get_nets -of_objects [get_pins $buffer_name/X]]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-      set master [get_property [get_cells -of_objects $pin] ref_name]
-      if {[string match RM_IHPSG13_* $master]} {
-        lappend pins $pin
-      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
-        set cell [get_full_name [get_cells -of_objects $pin]]
-        lappend nets [get_nets -of_objects [get_pins $cell/X]]
-      } else {
-        error "route_repair: $buffer_name drives $master at [get_full_name $pin]"
-      }
+  set pins [clock_sinks [get_nets -of_objects [get_pins $buffer_name/X]]]
+  foreach pin $pins {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match RM_IHPSG13_* $master]} {
+      error "route_repair: $buffer_name drives $master at [get_full_name $pin]"
     }
   }
   if {[llength $pins] == 0} {
