@@ -23,6 +23,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Take the exceptions off the flops
+# The constraints are read again once the twins stand. Exceptions still bound to the old flops
+# would stay beside the new reading, and the written constraints would drop or rebind them.
+set flop_cells [lmap inst $flops {sta::db_inst_to_sta $inst}]
+unset_path_exceptions -from $flop_cells
+unset_path_exceptions -to $flop_cells
+unset_path_exceptions -to [get_pins -of_objects $flop_cells]
+
 # Swap each flop for its scan twin
 # The twin keeps the flop's name and nets. SCD takes the flop's own D until the chains are
 # stitched, so the function is unchanged whatever scan_en does.
@@ -58,6 +66,5 @@ foreach inst $flops {
 puts "scan_swap: $swapped flops swapped, SCE on [$scan_en_net getName]"
 
 # Read the constraints again
-# Exceptions that name a swapped flop lost it with the old instance, so they are bound anew
-# to the twins, which carry the same names.
+# The exceptions that named the old flops are bound to the twins, which carry the same names.
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
