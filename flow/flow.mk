@@ -48,7 +48,7 @@ $(FLOW_STAMPS)/pdn: flow/pad_straps.tcl
 	rm -f $(FLOW_RESULTS)/2_4_floorplan_pdn.odb
 	@mkdir -p $(@D) && touch $@
 
-$(FLOW_STAMPS)/place: flow/placed.tcl
+$(FLOW_STAMPS)/place: flow/placed.tcl flow/clock_latency.tcl
 	rm -f $(FLOW_RESULTS)/3_5_place_dp.odb
 	@mkdir -p $(@D) && touch $@
 

@@ -1,5 +1,33 @@
 # Courser-CSD placed design
 
+# Move each clock gate to its registers
+# Global placement leaves a gate where its test enable and its enable pull it, up to 1.3 mm from
+# the registers that it clocks. It is moved to their median, so that its enable path is repaired
+# against a place among them. The tree step then moves it to a branch point of its own tree.
+source [file join [file dirname [info script]] clock_latency.tcl]
+set gate_count 0
+foreach gate [get_cells -quiet -filter "ref_name=~sg13g2_slgcp_*" *] {
+  set xs {}
+  set ys {}
+  foreach pin [clock_sinks [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] registers] {
+    lassign [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    error "placed: clock gate [get_full_name $gate] clocks no register"
+  }
+  set middle [expr {[llength $xs] / 2}]
+  set inst [sta::sta_to_db_inst $gate]
+  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  $inst setPlacementStatus PLACED
+  incr gate_count
+}
+if {$gate_count > 0} {
+  detailed_placement
+}
+puts "placed: $gate_count clock gates moved to their registers"
+
 # Repair setup on the placed design
 # The stock flow repairs setup only after the clock tree. Repairing here lets the placed timing
 # show what the netlist reaches, and leaves the tree step less to do.
