@@ -70,11 +70,13 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Clock tree
-# The kit's fanout limit of 8 holds on clock nets too, down to the leaves. No distance between
-# tree buffers is set: at 100 um the clk tree grew to 47 levels and 3.6 to 4.3 ns of latency,
-# against 13 levels and 1.9 to 2.9 ns without. Timing repair waits for the tree step's last hook,
-# which reads the constraints again on the built tree.
-export CTS_CLUSTER_SIZE = 8
+# The kit's fanout limit of 8 holds on clock nets too, down to the leaves. CTS_ARGS replaces the
+# stock options, so the cluster size of 8 is given there. Each clock gate is a node of the tree
+# with a tree of its own below it, and the gated branches are balanced against the ungated ones.
+# No distance between tree buffers is set: at 100 um the clk tree grew to 47 levels and 3.6 to
+# 4.3 ns of latency, against 13 levels and 1.9 to 2.9 ns without. Timing repair waits for the
+# tree step's last hook, which reads the constraints again on the built tree.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -balance_levels -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export CONSTRAINTS_SDC = $(PROJECT_ROOT)/constraints/flow.sdc

@@ -356,6 +356,65 @@ foreach group $sram_groups level $sram_levels {
 }
 report_port_registers $report "report cluster" $report_clock_pins $clock_mean
 
+# Report each clock gate's branch
+# A gate should stand inside the box of its registers, and its registers should arrive with the
+# ungated ones.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set gated [dict create]
+set outside {}
+set gates [get_cells -quiet -filter "ref_name=~sg13g2_slgcp_*" *]
+foreach gate $gates {
+  set name [get_full_name $gate]
+  set pins [clock_sinks [get_nets -of_objects [get_pins $name/GCLK]] registers]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    dict set gated [get_full_name $pin] $name
+    lassign [pin_xy $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  lassign [[sta::sta_to_db_inst $gate] getLocation] gate_x gate_y
+  set gate_x [expr {$gate_x / double($dbu)}]
+  set gate_y [expr {$gate_y / double($dbu)}]
+  set distance [expr {max(0.0, [lindex $xs 0] - $gate_x, $gate_x - [lindex $xs end]) +
+    max(0.0, [lindex $ys 0] - $gate_y, $gate_y - [lindex $ys end])}]
+  lappend outside $distance
+  puts $report [format "gate %s: %d registers, clock %.3f ns at the gate and %.3f ns at the registers,\
+    %.0f um outside their box" $name [llength $pins] [rise_arrival [get_pins $name/CLK]] \
+    [mean_arrival $pins] $distance]
+}
+foreach clock {clk smp_clk} pad {u_pad_clk u_pad_smp_clk} {
+  set gated_pins {}
+  set ungated_pins {}
+  set clock_gates {}
+  foreach pin [clock_sinks [get_nets -of_objects [get_pins $pad/p2c]] registers] {
+    set pin_name [get_full_name $pin]
+    if {[dict exists $gated $pin_name]} {
+      lappend gated_pins $pin
+      dict set clock_gates [dict get $gated $pin_name] 1
+    } else {
+      lappend ungated_pins $pin
+    }
+  }
+  if {[llength $gated_pins] == 0} {
+    continue
+  }
+  set line [format "%s gates: %d, %d registers below them at a mean %.3f ns, %d ungated at %.3f ns" \
+    $clock [dict size $clock_gates] [llength $gated_pins] [mean_arrival $gated_pins] \
+    [llength $ungated_pins] [mean_arrival $ungated_pins]]
+  puts $report $line
+  puts "cts: $line"
+}
+if {[llength $gates] > 0} {
+  set line [format "gates: worst %.0f um outside the box of their registers" \
+    [tcl::mathfunc::max {*}$outside]]
+  puts $report $line
+  puts "cts: $line"
+}
+
 set sample_root [get_nets -of_objects [get_pins u_pad_smp_clk/p2c]]
 set sample_mean [mean_arrival [clock_sinks $sample_root registers]]
 set capture_cells [get_fanout -from [get_ports {smp_data[*] smp_tag[*]}] -endpoints_only \
