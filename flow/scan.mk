@@ -32,7 +32,8 @@ check-chains:
 check-chain-map:
 	python3 scripts/check_chains.py --map $(SCAN_MAP) $(SCAN_NETLIST)
 
-# Show the check failing on two swapped links and on a missing lockup latch
+# Show the check failing on two swapped links, on a missing lockup latch and on a clock gate whose
+# test enable is not scan_en
 check-chains-fails:
 	@mkdir -p build/scan/cases
 	python3 scripts/check_chains.py --write build/scan/cases/chains.csv $(SCAN_NETLIST) \
@@ -51,6 +52,13 @@ check-chains-fails:
 		echo "check-chains-fails: a chain without its lockup latch passed" >&2; false; fi
 	grep -E 'FAIL|passed' build/scan/cases/unlatched.log
 	grep -q 'FAIL lockup_latches' build/scan/cases/unlatched.log
+	python3 tests/scan/break_chain.py gate-enable build/scan/cases/chains.csv $(SCAN_NETLIST) \
+		build/scan/cases/gate_enable.v
+	if python3 scripts/check_chains.py build/scan/cases/gate_enable.v \
+		> build/scan/cases/gate_enable.log 2>&1; then \
+		echo "check-chains-fails: a clock gate off scan_en passed" >&2; false; fi
+	grep -E 'FAIL|passed' build/scan/cases/gate_enable.log
+	grep -q 'FAIL scan_enable' build/scan/cases/gate_enable.log
 
 # Shift a pattern through every chain of the placed netlist
 # The kit's cell models are used with the project's pad and SRAM models. The lengths and lockup

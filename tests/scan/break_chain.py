@@ -28,8 +28,8 @@ def set_pin(text, name, pin, net):
 
 
 def main():
-    if len(sys.argv) != 5 or sys.argv[1] not in ("swap", "unlatch", "unlatch-fall"):
-        sys.exit("usage: break_chain.py swap|unlatch|unlatch-fall CHAIN_MAP NETLIST BROKEN")
+    if len(sys.argv) != 5 or sys.argv[1] not in ("swap", "unlatch", "unlatch-fall", "gate-enable"):
+        sys.exit("usage: break_chain.py swap|unlatch|unlatch-fall|gate-enable CHAIN_MAP NETLIST BROKEN")
     case, map_file, netlist, broken = sys.argv[1:]
     with open(map_file, newline="") as stream:
         rows = [[field.replace("\\", "") for field in row]
@@ -46,6 +46,16 @@ def main():
         text = set_pin(text, first, "SCD", second_net)
         text = set_pin(text, second, "SCD", first_net)
         print(f"break_chain: swapped the scan inputs of {first} and {second}")
+
+    # Drive the first clock gate's test enable from its functional enable
+    elif case == "gate-enable":
+        match = re.search(r"(?m)^\s*sg13g2_slgcp_\d+\s+(\\?\S+)\s+\(", text)
+        if match is None:
+            sys.exit(f"break_chain: {netlist} has no clock gate")
+        gate = match.group(1).lstrip("\\")
+        enable = pin_net(text[slice(*statement(text, gate))], "GATE")
+        text = set_pin(text, gate, "SCE", enable)
+        print(f"break_chain: {gate} takes its test enable from {enable}")
 
     # Take out the first lockup latch, or the first in front of a falling edge, and join its
     # neighbours
