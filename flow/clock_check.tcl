@@ -38,21 +38,70 @@ proc arrival_stats {pins half_period} {
   return [list [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end]]
 }
 
+# Find the registers below the clock gates
+set gated [dict create]
+foreach gate [get_cells -quiet -filter "ref_name=~sg13g2_slgcp_*" *] {
+  set gate_name [get_full_name $gate]
+  foreach pin [clock_sinks [get_nets -of_objects [get_pins $gate_name/GCLK]] registers] {
+    dict set gated [get_full_name $pin] $gate_name
+  }
+}
+
 # Report insertion delay and skew of every clock at its registers
-# The SRAMs are left out here, since their pins lead the registers on purpose.
+# The SRAMs are left out here, since their pins lead the registers on purpose. Registers below a
+# clock gate are counted with the rest and also apart.
 set report [open $::env(CLOCK_REPORT) w]
 foreach clock {clk smp_clk tck} {
   set pins [register_clock_pins $clock]
   result ${clock}_registers [expr {[llength $pins] > 0}] "[llength $pins] register clock pins"
   if {[llength $pins] == 0} continue
   set half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
+  set gated_pins {}
+  set ungated_pins {}
+  set gates [dict create]
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[dict exists $gated $name]} {
+      lappend gated_pins $pin
+      dict set gates [dict get $gated $name] 1
+    } else {
+      lappend ungated_pins $pin
+    }
+  }
   lassign [arrival_stats $pins $half_period] first mean last
   set ::clock_mean($clock) $mean
-  set line [format "%s: %d registers, insertion delay %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
-    $clock [llength $pins] $first $last $mean [expr {$last - $first}]]
+  set line [format "%s: %d registers, %d of them below %d clock gates, insertion delay %.3f to %.3f ns,\
+    mean %.3f ns, skew %.3f ns" $clock [llength $pins] [llength $gated_pins] [dict size $gates] \
+    $first $last $mean [expr {$last - $first}]]
   puts $report $line
   puts "clock_check: $line"
+  foreach group {gated ungated} group_pins [list $gated_pins $ungated_pins] {
+    if {[llength $group_pins] == 0} continue
+    lassign [arrival_stats $group_pins $half_period] first mean last
+    set line [format "%s %s: %d registers, insertion delay %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+      $clock $group [llength $group_pins] $first $last $mean [expr {$last - $first}]]
+    puts $report $line
+    puts "clock_check: $line"
+  }
 }
+
+# Hold every gated register to its clock
+# A register that the walk from a gate reaches but that no clock reaches in the timer would be
+# missing from the figures above.
+set clocked [dict create]
+foreach clock {clk smp_clk tck} {
+  foreach pin [register_clock_pins $clock] {
+    dict set clocked [get_full_name $pin] 1
+  }
+}
+set unclocked 0
+dict for {name gate} $gated {
+  if {![dict exists $clocked $name]} {
+    incr unclocked
+  }
+}
+result gated_registers [expr {$unclocked == 0}] \
+  "[dict size $gated] registers below clock gates, $unclocked of them without a clock"
 
 # Check the SRAMs' lead on the clk registers
 # The plan clocks the SRAM pins 0.3 to 0.5 ns ahead of the registers' mean, for the read path

@@ -14,11 +14,12 @@ proc clock_latency {pin half_period} {
   return $arrival
 }
 
-# Collect the clock pins of a clock's registers, without the SRAMs
+# Collect the clock pins of a clock's registers, without the SRAMs and clock gates
 proc register_clock_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match RM_IHPSG13_* $master] && ![string match sg13g2_slgcp_* $master]} {
       lappend pins $pin
     }
   }
