@@ -173,11 +173,12 @@ ci:
 # The project's own checks of the final layout follow, each run even when one before it fails:
 # utilization and floorplan rules, the chains and their shift, the two-pulse capture against the
 # placed netlist, the four-state simulation after reset, the drop in the functional, scan-shift
-# and BIST workloads, the grid's current density, the clock arrivals, the pinout, and the replay
-# of the tester's TAP and scan sequences. The target fails if the sign-off or any of them does.
+# and BIST workloads, the grid's current density, the clock arrivals, the timing of the clock
+# gates' enables, the pinout, and the replay of the tester's TAP and scan sequences. The target
+# fails if the sign-off or any of them does.
 # SIGNOFF_FLAGS passes options to the sign-off, such as --record to renew runs/signoff.csv.
 SIGNOFF_OWN_CHECKS := check-floorplan scan-final scan-capture xsim-final drop current-check clock-check \
-	pinout-check tap-replay scan-replay
+	enable-check pinout-check tap-replay scan-replay
 
 signoff: $(NETLIST) gds
 	-$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/courser_chip

@@ -17,7 +17,7 @@ ROUTE_MAKE = taskset -c $(ROUTE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOM
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(ROUTE_THREADS)
 
-.PHONY: cts grt route gds route-picture units-picture clock-check
+.PHONY: cts grt route gds route-picture units-picture clock-check enable-check enable-check-fails
 
 # Hash one section of the settings
 # A stage restarts when its own section of flow/config.mk changes, not on every edit of the file.
@@ -157,3 +157,49 @@ clock-check:
 		flow/clock_check.tcl > $(CLOCK_CHECK_DIR)/check.log 2>&1; status=$$?; \
 	grep -E '^(clock_check|CLOCK|Error)' $(CLOCK_CHECK_DIR)/check.log; \
 	test $$status = 0 && grep -q '^CLOCK PASS' $(CLOCK_CHECK_DIR)/check.log
+
+# Time the clock gates' enables on the sign-off's parasitics
+# Each mode is read at the slow and the fast corner in a session of its own, and the check fails on
+# a missing report as on negative slack.
+ENABLE_CHECK_DIR = build/enable_check
+ENABLE_SPEF_DIR = build/signoff/courser_chip/parasitics
+ENABLE_MODES := func shift capture bist
+ENABLE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+ENABLE_SDC = constraints/courser_chip.sdc
+ENABLE_REPORTS = $(foreach mode,$(ENABLE_MODES),$(foreach corner,$(ENABLE_CORNERS),$(ENABLE_CHECK_DIR)/$(mode)_$(corner).rpt))
+
+# $(1) is the mode and $(2) the corner.
+enable_run = echo "enable-check: $(1) at $(2)"; \
+	ENABLE_LEFS="$(HANDOFF_LEFS)" ENABLE_DEF=$(FINAL_DIR)/courser_chip.def ENABLE_LIBS="$(HANDOFF_LIBS_$(2))" \
+	ENABLE_SPEF=$(ENABLE_SPEF_DIR)/$(2).spef ENABLE_CORNER=$(2) SIGNOFF_MODE=$(1) ENABLE_SDC=$(ENABLE_SDC) \
+	ENABLE_REPORT=$(ENABLE_CHECK_DIR)/$(1)_$(2).rpt \
+	taskset -c $(HANDOFF_CPUS) $(OPENROAD_EXE) -threads $(HANDOFF_THREADS) -exit flow/enable_check.tcl \
+	> $(ENABLE_CHECK_DIR)/$(1)_$(2).log 2>&1 || grep -h '^Error\|^\[ERROR' $(ENABLE_CHECK_DIR)/$(1)_$(2).log;
+
+enable-check:
+	@mkdir -p $(ENABLE_CHECK_DIR)
+	rm -f $(ENABLE_CHECK_DIR)/*.rpt
+	@$(foreach mode,$(ENABLE_MODES),$(foreach corner,$(ENABLE_CORNERS),$(call enable_run,$(mode),$(corner)))) true
+	@failed=0; \
+	for report in $(ENABLE_REPORTS); do \
+		if ! test -s $$report; then echo "enable-check: FAIL $$report is missing"; failed=1; continue; fi; \
+		cat $$report; \
+		awk '/worst slack/ { if ($$(NF - 3) + 0 < 0) bad = 1 } END { exit bad }' $$report \
+			|| { echo "enable-check: FAIL negative slack in $$report"; failed=1; }; \
+	done; \
+	test $$failed = 0 && echo "enable-check: every enable meets setup and hold in every mode at both corners"
+
+# Show the check failing on an enable that misses setup and hold
+# The clk uncertainty is raised past a period for setup and past the hold window for hold, in the
+# functional mode at the slow corner, so every enable on clk must fail both.
+enable-check-fails:
+	@mkdir -p $(ENABLE_CHECK_DIR)/cases
+	printf 'source %s\nset_clock_uncertainty -setup 9.0 [get_clocks clk]\nset_clock_uncertainty -hold 9.0 [get_clocks clk]\n' \
+		$(CURDIR)/$(ENABLE_SDC) > $(ENABLE_CHECK_DIR)/cases/uncertain.sdc
+	if $(MAKE) --no-print-directory enable-check ENABLE_CHECK_DIR=$(ENABLE_CHECK_DIR)/cases/run \
+		ENABLE_SDC=$(ENABLE_CHECK_DIR)/cases/uncertain.sdc ENABLE_MODES=func \
+		ENABLE_CORNERS=slow_1p08V_125C > $(ENABLE_CHECK_DIR)/cases/run.log 2>&1; then \
+		echo "enable-check-fails: enables that miss by a period passed" >&2; false; fi
+	grep '^setup\|^hold\|FAIL' $(ENABLE_CHECK_DIR)/cases/run.log
+	grep -q '^setup func slow_1p08V_125C: .* worst slack -' $(ENABLE_CHECK_DIR)/cases/run.log
+	grep -q '^hold func slow_1p08V_125C: .* worst slack -' $(ENABLE_CHECK_DIR)/cases/run.log
