@@ -27,14 +27,19 @@ if {[llength $enables] == 0 || [llength $enables] != [llength $gates]} {
 }
 
 # Report the worst setup and hold slack at the enables
-# Every enable must be timed: one without a path would pass unseen.
+# Every enable must be timed: one without a path would pass unseen. An enable can end paths of
+# several clocks, as in shift, where all clocks share one period.
 foreach check {setup hold} delay {max min} {
   set ends [find_timing_paths -to $enables -path_delay $delay -group_path_count [llength $enables] \
     -endpoint_path_count 1 -sort_by_slack]
-  if {[llength $ends] != [llength $enables]} {
+  set timed [dict create]
+  foreach end $ends {
+    dict set timed [get_full_name [get_property $end endpoint]] 1
+  }
+  if {[dict size $timed] != [llength $enables]} {
     close $report
     file delete $::env(ENABLE_REPORT)
-    error "enable_check: $check is timed at [llength $ends] of [llength $enables] enables"
+    error "enable_check: $check is timed at [dict size $timed] of [llength $enables] enables"
   }
   set worst [lindex $ends 0]
   foreach end $ends {
@@ -45,7 +50,7 @@ foreach check {setup hold} delay {max min} {
   set slack [get_property $worst slack]
   set endpoint [get_full_name [get_property $worst endpoint]]
   set line [format "%s %s %s: %d enables, worst slack %.3f ns at %s" $check $mode $corner \
-    [llength $ends] $slack $endpoint]
+    [dict size $timed] $slack $endpoint]
   puts $report $line
   puts "enable_check: $line"
 }
