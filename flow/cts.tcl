@@ -9,10 +9,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_latency.tcl]
 
-proc rise_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
-
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -27,79 +23,8 @@ proc pin_xy {pin} {
   return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
-proc is_tree_cell {cell} {
-  return [regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]
-}
-
 proc net_loads {net} {
   return [get_pins -quiet -of_objects $net -filter "direction==input"]
-}
-
-# List the nets from a sink's net up to the root, each with its driver and polarity
-# Names are kept rather than objects, because the buffers of a branch that loses its last load
-# are removed on the way. The tree uses inverters, so a net whose polarity is not the sink's
-# carries the other edge and is never used.
-proc branch_above {net} {
-  set branch {}
-  set inverted 0
-  while {1} {
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {$driver eq ""} {
-      break
-    }
-    lappend branch [list [get_full_name $net] [get_full_name $driver] $inverted]
-    set cell [get_cells -of_objects $driver]
-    if {![is_tree_cell $cell]} {
-      break
-    }
-    if {[string match sg13g2_inv_* [get_property $cell ref_name]]} {
-      set inverted [expr {!$inverted}]
-    }
-    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
-  }
-  return $branch
-}
-
-proc level_usable {branch level} {
-  if {$level < 0 || $level >= [llength $branch] || [lindex $branch $level 2]} {
-    return 0
-  }
-  set net [[ord::get_db_block] findNet [lindex $branch $level 0]]
-  return [expr {$net ne "NULL" && [llength [$net getITerms]] < 9}]
-}
-
-proc level_arrival {branch level} {
-  return [rise_arrival [get_pins [lindex $branch $level 1]]]
-}
-
-# Hang a buffer's input on one level of a branch
-# The buffer stands halfway between that level's driver and its own loads, which splits the long
-# wire between the tree net and the buffer: the tree's other sinks see half of it, and the loads'
-# edges stay sharp.
-proc hang_buffer {buffer branch level} {
-  set block [ord::get_db_block]
-  lassign [lindex $branch $level] net_name driver_name
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
-  }
-  $input connect [$block findNet $net_name]
-  set driver [[sta::sta_to_db_pin [get_pins $driver_name]] getInst]
-  lassign [$driver getLocation] driver_x driver_y
-  set sum_x 0.0
-  set sum_y 0.0
-  set loads 0
-  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      lassign [lrange [$iterm getAvgXY] 1 2] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr loads
-    }
-  }
-  $buffer setLocation [expr {int(($driver_x + $sum_x / $loads) / 2)}] \
-    [expr {int(($driver_y + $sum_y / $loads) / 2)}]
-  $buffer setPlacementStatus PLACED
 }
 
 # Remove tree buffers that were left without loads
