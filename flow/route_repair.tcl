@@ -1,46 +1,68 @@
 # Courser-CSD repair after detailed routing
 
-# Extract the routed wires for both corners
-# The global routes underestimate the load of some long nets by more than the margin kept at
-# global routing, so slew and capacitance are checked again on the extracted wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef_file [file join $::env(RESULTS_DIR) 5_2_route.spef]
-write_spef $spef_file
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $spef_file
-}
-
-# Note each cell's master and place
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Repair capacitance on the extracted wires
-# These rules give nominal wires, and sign-off reads the slow corner with maximum RC, about 11%
-# above them, so 15% is kept in hand. Slew keeps no margin here: with one, the repair strung six
-# more buffers along the raw reset that test mode uses as data, which then missed its bound by
-# 1.5 ns. Timing is not repaired here, because these rules count the metal of each input pad's
-# pin as 1.5 pF of wire.
-repair_design -verbose -cap_margin 15
-
-# Trim the SRAMs' clock lead on the extracted wires
-# The tree step aims each SRAM's clock at SRAM_CLOCK_LEAD ahead of the registers' mean on the
-# placement's wire estimate. The long wires from a buffer beside the tree's driver to the far
-# strips come out slower once extracted, and strips 0 and 2 led by 0.56 ns against the plan's
-# 0.3 to 0.5. An SRAM that leads by more than LEAD_BAND off the aim gets the driver size and, if it
-# still leads too far, a delay cell ahead of its buffer, whichever lands nearest the aim without
-# a clock slew above CLOCK_SLEW at its pins.
-set lead_aim $::env(SRAM_CLOCK_LEAD)
-set lead_band 0.05
-set clock_slew 0.35
-set drivers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-set delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
-set_propagated_clock [all_clocks]
-
 source [file join [file dirname [info script]] clock_latency.tcl]
+
+proc extract_wires {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef_file [file join $::env(RESULTS_DIR) 5_2_route.spef]
+  write_spef $spef_file
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef_file
+  }
+}
+
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+# Collect the nets of every cell that is new, resized or moved
+proc touched_nets {before} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Route the touched nets again, with nets whose pins were moved by name
+# Their old wires no longer match their pins, so they are taken out before the incremental
+# global route and the detailed route, which leaves every other wire in place.
+proc route_again {before rewired} {
+  set block [ord::get_db_block]
+  if {[dict size [touched_nets $before]] == 0 && [llength $rewired] == 0} {
+    puts "route_repair: no cell changed"
+    return
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_connect
+  set nets [touched_nets $before]
+  foreach name $rewired {
+    dict set nets $name [$block findNet $name]
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "route_repair: routing [dict size $nets] touched nets again"
+  detailed_route {*}$::all_args
+}
 
 proc mean_latency {pins half_period} {
   set sum 0.0
@@ -57,10 +79,6 @@ proc worst_slew {pins} {
   }
   return $worst
 }
-
-set db [ord::get_db]
-set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
-set register_mean [mean_latency [register_clock_pins clk] $half_period]
 
 # Collect the SRAM clock pins that a buffer drives
 # The tree step may hang a further buffer below an SRAM's clock buffer to bring it to its aim, so
@@ -81,25 +99,113 @@ proc sram_clock_pins {buffer_name} {
   return $pins
 }
 
-# Measure each driver size while every wire keeps its extracted load
+# Measure an SRAM's lead with each driver size, keeping every wire's extracted load
+proc size_leads {buffer drivers} {
+  set db [ord::get_db]
+  set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+  set register_mean [mean_latency [register_clock_pins clk] $half_period]
+  set pins [sram_clock_pins [$buffer getName]]
+  set original [[$buffer getMaster] getName]
+  set leads [dict create original $original]
+  foreach driver $drivers {
+    $buffer swapMaster [$db findMaster $driver]
+    dict set leads $driver [list [expr {$register_mean - [mean_latency $pins $half_period]}] \
+      [worst_slew $pins]]
+  }
+  $buffer swapMaster [$db findMaster $original]
+  return $leads
+}
+
+# Extract the routed wires for both corners
+# The global routes underestimate the load of some long nets by more than the margin kept at
+# global routing, so slew and capacitance are checked again on the extracted wires.
+define_process_corner -ext_model_index 0 X
+extract_wires
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Raise the SRAMs whose clock leads too little
+# The lead can also come out short once extracted: on the first layout with clock gates strip 0
+# led by 0.27 ns here and by 0.21 ns at sign-off. No driver size makes that up, so the buffer is
+# hung further up its branch, on the first level that switches early enough for the aim by the
+# arrivals on the extracted tree, and its nets are routed and extracted again before the trims.
+set lead_aim $::env(SRAM_CLOCK_LEAD)
+set lead_band 0.05
+set clock_slew 0.35
+set drivers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set sram_buffers {}
 foreach inst [$block getInsts] {
   if {[string match sram_clock_*_buffer [$inst getName]]} {
     lappend sram_buffers $inst
   }
 }
-set options [dict create]
+set before [cell_places]
+set rewired {}
 foreach buffer $sram_buffers {
   set name [$buffer getName]
-  set pins [sram_clock_pins $name]
-  set original [[$buffer getMaster] getName]
+  set leads [size_leads $buffer $drivers]
+  lassign [dict get $leads [dict get $leads original]] lead slew
+  set longest $lead
   foreach driver $drivers {
-    $buffer swapMaster [$db findMaster $driver]
-    dict set options $name $driver [list \
-      [expr {$register_mean - [mean_latency $pins $half_period]}] [worst_slew $pins]]
+    lassign [dict get $leads $driver] driver_lead driver_slew
+    if {$driver_slew <= max($clock_slew, $slew)} {
+      set longest [expr {max($longest, $driver_lead)}]
+    }
   }
-  $buffer swapMaster [$db findMaster $original]
-  dict set options $name original $original
+  if {$longest >= $lead_aim - $lead_band} {
+    continue
+  }
+  set tree_net [[$buffer findITerm A] getNet]
+  set branch [branch_above [get_nets [$tree_net getName]]]
+  set start [level_arrival $branch 0]
+  set level -1
+  for {set next 1} {$next < [llength $branch]} {incr next} {
+    if {![level_usable $branch $next]} {
+      continue
+    }
+    set level $next
+    set estimate [expr {$lead + $start - [level_arrival $branch $next]}]
+    if {$estimate >= $lead_aim} {
+      break
+    }
+  }
+  if {$level < 0} {
+    puts [format "route_repair: %s leads by %.3f ns, and no level above is free" $name $lead]
+    continue
+  }
+  lappend rewired [$tree_net getName] [lindex $branch $level 0]
+  hang_buffer $buffer $branch $level
+  puts [format "route_repair: %s leads by %.3f ns at most, hung %d levels up for about %.3f ns" \
+    $name $longest $level $estimate]
+}
+if {[llength $rewired] > 0} {
+  route_again $before $rewired
+  extract_wires
+}
+
+# Note each cell's master and place
+set before [cell_places]
+
+# Repair capacitance on the extracted wires
+# These rules give nominal wires, and sign-off reads the slow corner with maximum RC, about 11%
+# above them, so 15% is kept in hand. Slew keeps no margin here: with one, the repair strung six
+# more buffers along the raw reset that test mode uses as data, which then missed its bound by
+# 1.5 ns. Timing is not repaired here, because these rules count the metal of each input pad's
+# pin as 1.5 pF of wire.
+repair_design -verbose -cap_margin 15
+
+# Trim the SRAMs' clock lead on the extracted wires
+# The tree step aims each SRAM's clock at SRAM_CLOCK_LEAD ahead of the registers' mean on the
+# placement's wire estimate. The long wires from a buffer beside the tree's driver to the far
+# strips come out slower once extracted, and strips 0 and 2 led by 0.56 ns against the plan's
+# 0.3 to 0.5. An SRAM that leads by more than LEAD_BAND off the aim gets the driver size and, if it
+# still leads too far, a delay cell ahead of its buffer, whichever lands nearest the aim without
+# a clock slew above CLOCK_SLEW at its pins.
+set options [dict create]
+foreach buffer $sram_buffers {
+  dict set options [$buffer getName] [size_leads $buffer $drivers]
 }
 
 # Put a delay cell ahead of every buffer that leads too far at each usable size
@@ -167,41 +273,14 @@ foreach buffer $sram_buffers {
     $lead $new_lead $driver [expr {$cell eq "" ? "" : " behind $cell"}] $new_slew]
 }
 
-# Collect the nets of every cell that is new, resized or moved
-proc touched_nets {before} {
-  set nets [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return $nets
-}
+# Route the trimmed and repaired nets again
+route_again $before {}
 
-# Route the touched nets again
-# Their old wires no longer match their pins, so they are taken out before the incremental
-# global route and the detailed route, which leaves every other wire in place.
-if {[dict size [touched_nets $before]] == 0} {
-  puts "route_repair: no cell changed"
-  return
+# Report the SRAM leads on the final wires
+extract_wires
+set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+set register_mean [mean_latency [register_clock_pins clk] $half_period]
+foreach buffer $sram_buffers {
+  set lead [expr {$register_mean - [mean_latency [sram_clock_pins [$buffer getName]] $half_period]}]
+  puts [format "route_repair: %s leads by %.3f ns on the final wires" [$buffer getName] $lead]
 }
-global_route -start_incremental
-detailed_placement
-global_connect
-set nets [touched_nets $before]
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-puts "route_repair: routing [dict size $nets] touched nets again"
-detailed_route {*}$::all_args
