@@ -30,11 +30,20 @@ Clock trees
 -----------
 
 The tree builder runs with clusters of at most 8 sinks, because the kit's fanout limit of 8
-also holds on clock nets. No distance between tree buffers is set. With 100 um the clk tree
+also holds on clock nets. ``CTS_ARGS`` replaces the stock options, so the cluster size is given
+there again. No distance between tree buffers is set. With 100 um the clk tree
 had 47 levels and 3.6 to 4.3 ns of latency at placement, which extraction took to 7 to 8 ns.
 Without it the tree has 13 levels and 1.9 to 2.9 ns. The builder spends skew on the data paths,
 so the spread between registers is about 0.8 ns, while every register at a port stays within
 0.08 ns of its clock's mean.
+
+Each clock gate (``sg13g2_slgcp_1``) is a node of the tree. It gets a tree of its own below
+it, and its registers are balanced against the ungated ones. After detailed placement the
+placement hook moves each gate to the median of its registers, since global placement leaves it
+where its test enable and its enable pull it, on a trial netlist up to 1.3 mm away. The tree
+builder then moves the gate to a branch point among its registers. A gate's clock pin is reached
+earlier than its registers by the tree below it, by 0.42 to 0.88 ns in release 1.1, and its
+enable path gives that up.
 
 The step's last hook (``flow/cts.tcl``) reads the constraints again with the tree built, and
 then moves the clock sinks that the plan places:
@@ -50,9 +59,13 @@ then moves the clock sinks that the plan places:
   ``HOLD_SLACK_MARGIN`` = 0.1 ns at both corners.
 
 ``build/flow/reports/ihp-sg13g2/courser_chip/VARIANT/cts_arrivals.rpt`` lists each SRAM clock
-pin's lead and the worst offset of the report and sample capture registers. In the last trial
+pin's lead, the worst offset of the report and sample capture registers, and for each clock gate
+its registers, the clock at the gate and at its registers, and how far the gate stands outside
+their box. In the last trial
 the SRAMs led the mean by 0.34 to 0.43 ns, the report registers were within 0.08 ns of it and
-the sample capture registers within 0.01 ns.
+the sample capture registers within 0.01 ns. In release 1.1 the gated clk registers arrived at a
+mean 2.890 ns and the ungated ones at 2.879 ns, and every gate stood within 4 um of its
+registers' box.
 
 Routing
 -------
@@ -259,6 +272,12 @@ Hold slack, all modes (ns)      +0.075            +0.077
 
 Setup loses 0.16 ns, since the SRAM read paths of stage 1 launch later. The paths into the SRAMs
 have several nanoseconds to spare.
+
+A lead can also come out short, as strips 0, 1, 2 and 5 did on the first layout with clock gates
+(``runs/clock_gates.rst``). No driver size gives it more, so before the trim the hook hangs such
+an SRAM's buffer on the first level further up its branch whose driver switches early enough for
+the aim, routes and extracts the changed nets again, and then trims every SRAM as above. It ends
+by printing each lead on the final wires.
 
 The trim and ``make clock-check`` take the registers' latency from ``flow/clock_latency.tcl``.
 When that code was shared, the layout of commit 6965aa8 was rerouted from its global routes, and

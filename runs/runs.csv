@@ -24,3 +24,4 @@ build 5c6e384 (release attempt),routed,,,,,,
 partial sign-off 5c6e384,routed,0.064,0.000,0.010,,,1170600
 record run 7c4fe0f,routed,0.064,0.000,0.045,,,1170522
 release run 4c5849d,routed,0.064,0.000,0.045,,0,1170522
+routing gates 2acd017,routed,0.044,0.000,0.033,46,0,1186686
