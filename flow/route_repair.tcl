@@ -158,7 +158,7 @@ foreach buffer $sram_buffers {
     continue
   }
   set tree_net [[$buffer findITerm A] getNet]
-  set branch [branch_above [get_nets [$tree_net getName]]]
+  set branch [branch_above [sta::db_net_to_sta $tree_net]]
   set start [level_arrival $branch 0]
   set level -1
   for {set next 1} {$next < [llength $branch]} {incr next} {
