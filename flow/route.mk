@@ -189,7 +189,7 @@ enable-check:
 	done; \
 	test $$failed = 0 && echo "enable-check: every enable meets setup and hold in every mode at both corners"
 
-# Show the check failing on an enable that misses setup and hold
+# Show the check failing on an enable that misses setup and hold, and on missing parasitics
 # The clk uncertainty is raised past a period for setup and past the hold window for hold, in the
 # functional mode at the slow corner, so every enable on clk must fail both.
 enable-check-fails:
@@ -203,3 +203,9 @@ enable-check-fails:
 	grep '^setup\|^hold\|FAIL' $(ENABLE_CHECK_DIR)/cases/run.log
 	grep -q '^setup func slow_1p08V_125C: .* worst slack -' $(ENABLE_CHECK_DIR)/cases/run.log
 	grep -q '^hold func slow_1p08V_125C: .* worst slack -' $(ENABLE_CHECK_DIR)/cases/run.log
+	if $(MAKE) --no-print-directory enable-check ENABLE_CHECK_DIR=$(ENABLE_CHECK_DIR)/cases/bare \
+		ENABLE_SPEF_DIR=$(ENABLE_CHECK_DIR)/cases/no_parasitics ENABLE_MODES=func \
+		ENABLE_CORNERS=fast_1p32V_m40C > $(ENABLE_CHECK_DIR)/cases/bare.log 2>&1; then \
+		echo "enable-check-fails: a run without parasitics passed" >&2; false; fi
+	grep 'FAIL' $(ENABLE_CHECK_DIR)/cases/bare.log
+	grep -q 'FAIL .*func_fast_1p32V_m40C.rpt is missing' $(ENABLE_CHECK_DIR)/cases/bare.log
