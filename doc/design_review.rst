@@ -270,7 +270,10 @@ that were made for each finding afterwards.
        abort.
      - The proof of the gated netlist against the 1.0 RTL (``make equiv-release``) and its
        failure on a copy whose chirp count gates lack ``link_hold`` (``make
-       equiv-release-fails``). Testbench run ``resets`` (``smp_rst_n`` in mid-traffic).
+       equiv-release-fails``). New run ``link_reset`` of ``make gating-tests``: ``smp_rst_n``
+       alone in mid-traffic with every channel at fill 128, then new preambles whose arrivals must
+       count from the reset. It fails with the ``link_hold`` term taken out of the chirp count or
+       delay line gate (``make gating-tests-fails``). Testbench run ``resets``.
    * - G2
      - RUN cleared and set while channel 2 tracks a peak: ``restart_mask`` reaches trackers whose
        gates are shut, so no tracker is rearmed and a record that the restart should discard is
@@ -280,8 +283,12 @@ that were made for each finding afterwards.
      - The trackers' gate takes every pass that enters, leaves or is dropped, ``restart_mask``
        and ``refine_done``. The delay line's channel gate takes ``restart_all``, the lost hop and
        the pop. The scheduler's queue takes ``restart_all`` and the lost hop.
-     - The proof against 1.0. Testbench runs ``restart_run`` (RUN cleared and set with hops
-       waiting, and a lost hop at fill 128), ``lost_hops`` and ``tones``.
+     - The proof against 1.0. New runs ``run_restart`` (RUN cleared and set while channel 10
+       tracks a peak, with the engine idle) and ``lost_hop`` (a lost hop at span 60 and fill 128
+       while another channel's pass streams) of ``make gating-tests``, which fail with the
+       tracker gate's ``restart_mask`` or the delay line gate's ``restart_all`` or ``hop_lost``
+       taken out. Testbench run ``tones`` (every best peak from an earlier pass, which fails
+       without ``refine_done`` in the tracker gate), ``restart_run`` and ``lost_hops``.
    * - G3
      - A gate opened only while its unit is busy never starts it: the BIST sequencer leaves idle on
        the edge where start is 1, refinement leaves IDLE on start, and the BIST run clears RUN from
@@ -289,7 +296,9 @@ that were made for each finding afterwards.
      - high
      - The march gate takes start, the refinement gate start, busy and done, and the control gate
        ``bist_start``.
-     - The proof against 1.0. Testbench runs ``bist`` and ``tones``.
+     - The proof against 1.0. Testbench run ``bist`` (BIST through the TAP with RUN at 1, then a
+       table reload and a detection), which fails without the start term of the march gate or
+       the BIST clear of the control gate. Testbench run ``tones`` for refinement.
    * - G4
      - The groups of the first cut hold about 4,576 registers and save at most about 30 mW, which
        leaves 72 to 74 mW.
