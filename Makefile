@@ -157,6 +157,8 @@ early-placed:
 ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory gating-tests
+	$(MAKE) --no-print-directory gating-tests-fails
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv
