@@ -102,6 +102,8 @@ Setup slack, all modes (ns)         +0.064           +0.044
 Hold slack, all modes (ns)          +0.045           +0.033
 Global route overflow (tracks)      205              46
 Router DRC violations               0                0
+DRC deck, counted violations        0                0
+LVS items passed                    25 of 25         25 of 25
 Cell area without macros (um2)      1,170,522        1,186,686
 =================================== ================ ================
 
@@ -109,8 +111,12 @@ The placed figures come from ``make placed-report`` with ideal clocks, on 1.0's 
 and on this one, and hold is repaired after the tree. TNS is 0 in every mode at both stages. The
 worst placed paths are the SRAM read paths into the BIST collars, as in 1.0.
 
+The DRC and LVS decks ran on the second run's GDS with seal ring and fill
+(``signoff run --only drc,lvs``). DRC left only the 987 ``Pad.fR`` markers where a bond pad meets
+its I/O cell, which sign-off does not count, as in 1.0.
+
 Not run
 -------
 
-The DRC and LVS decks, equivalence, the bench on the netlists, power and drop, and the other own
+Equivalence, the bench on the netlists, power and drop, the capture simulation and the other own
 checks were not run on this layout, so it is not signed off.
