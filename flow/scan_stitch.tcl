@@ -241,33 +241,40 @@ if {$start != [llength $main_by_x]} {
   error "scan_stitch: $start of [llength $main_by_x] flops on the $main_domain edge were given a chain"
 }
 
-# Keep synchronizer first stages off the chain ends
-# The last flop is swapped with the nearest earlier flop of the same clock and edge that is
-# not a first stage, because a first stage that drove scan_out would start a crossing.
+# Keep synchronizer first stages off the ends of each clock's run
+# A first stage at the end of a chain would drive scan_out, and one at the end of a clock's run
+# would drive a lockup latch, and either starts a crossing. Such a flop is swapped with the
+# nearest earlier flop of the same clock and edge that is not a first stage.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lindex $chains $chain]
   set last [expr {[llength $order] - 1}]
-  if {![string match "*u_stage0*" [lindex $order $last 0]]} {
-    continue
-  }
-  set domain [lrange [lindex $order $last] 3 4]
-  set swap -1
-  for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-    set flop [lindex $order $index]
-    if {[lrange $flop 3 4] ne $domain} {
-      break
+  for {set end 0} {$end <= $last} {incr end} {
+    set domain [lrange [lindex $order $end] 3 4]
+    if {$end < $last && [lrange [lindex $order [expr {$end + 1}]] 3 4] eq $domain} {
+      continue
     }
-    if {![string match "*u_stage0*" [lindex $flop 0]]} {
-      set swap $index
-      break
+    if {![string match "*u_stage0*" [lindex $order $end 0]]} {
+      continue
     }
+    set swap -1
+    for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
+      set flop [lindex $order $index]
+      if {[lrange $flop 3 4] ne $domain} {
+        break
+      }
+      if {![string match "*u_stage0*" [lindex $flop 0]]} {
+        set swap $index
+        break
+      }
+    }
+    if {$swap < 0} {
+      error "scan_stitch: chain $chain has a clock run that can only end on a synchronizer's first stage"
+    }
+    set moved [lindex $order $swap]
+    lset order $swap [lindex $order $end]
+    lset order $end $moved
+    puts "scan_stitch: chain $chain: [lindex $moved 0] takes the end of its clock's run from a first stage"
   }
-  if {$swap < 0} {
-    error "scan_stitch: chain $chain can only end on a synchronizer's first stage"
-  }
-  set moved [lindex $order $swap]
-  lset order $swap [lindex $order $last]
-  lset order $last $moved
   lset chains $chain $order
 }
 
