@@ -83,6 +83,11 @@ export CONSTRAINTS_SDC = $(PROJECT_ROOT)/constraints/flow.sdc
 export SRAM_CLOCK_LEAD = 0.4
 export HOLD_SLACK_MARGIN = 0.1
 
+# Setup repair keeps 0.1 ns in hand, because the queue SRAM's read path into the gated prefetch
+# register came out 0.033 ns short at sign-off's extraction after repair had met it on the global
+# routes.
+export SETUP_SLACK_MARGIN = 0.1
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_global_repair.tcl
