@@ -81,7 +81,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export CONSTRAINTS_SDC = $(PROJECT_ROOT)/constraints/flow.sdc
 export SRAM_CLOCK_LEAD = 0.4
-export HOLD_SLACK_MARGIN = 0.1
+# Hold repair keeps 0.15 ns in hand. With 0.1 the scan input of chain 3 missed hold in shift mode
+# at the fast corner by 0.029 ns at the sign-off's extraction of the gated layout.
+export HOLD_SLACK_MARGIN = 0.15
 
 # Setup repair keeps 0.1 ns in hand, because the queue SRAM's read path into the gated prefetch
 # register came out 0.033 ns short at sign-off's extraction after repair had met it on the global
