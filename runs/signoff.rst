@@ -264,7 +264,7 @@ Its figures: setup +0.064 ns (slow corner, every mode but shift), hold +0.045 ns
 power 101.3 mW in the workload, static drop 0.586% on VDD, 61,874 cells from synthesis, 0 DRC
 violations, LVS 25 of 25, mutants 26 of 30 and 17 of 20. The bench note said its runs took 52 s
 in all, over the 40 s that keeps the gate-level and mutant runs short; the machine was loaded
-by other runs at the time. Commit 4c5849d is tagged ``v1.0``.
+by other runs at the time. Release 1.0 is commit 4c5849d, which carries no tag.
 
 Figures of the first runs
 -------------------------
