@@ -205,3 +205,30 @@ passes only if the check fails, which it does on 11 lines, for example
 ``FAIL func VSS Metal1: 5.441 mA/um in 0.44 um, 544.1% of the limit``. Both checks also fail on
 a missing or unreadable input file, and the drop fails if a bond pad is missing or reaches no
 wire of its net.
+
+Release 1.1
+-----------
+
+Layout of the gated RTL (``record run 1.1``, DEF prefix 4d157db12c7f), with that run's parasitics
+and functional power, ``make drop`` and ``make current-check``:
+
+=============================== ====== ========== ======== ======= ======= =====================
+Workload                        Corner Power (mW) Current  VDD     VSS     Limit
+                                                  (mA)     drop    drop
+=============================== ====== ========== ======== ======= ======= =====================
+Functional                      typ    61.60      51.3     0.390%  0.416%  1.6%
+Scan shift                      typ    33.62      28.0     0.182%  0.199%  1.6%
+BIST, group 3                   typ    47.99      40.0     0.246%  0.264%  1.6%
+Scan shift                      slow   28.24      26.2     0.189%  0.207%  1.6%
+BIST, group 3                   slow   38.87      36.0     0.248%  0.267%  1.6%
+Functional at 1.25 times        typ    77.0       64.2     0.488%  0.520%  2.0%
+Scan shift at 1.25 times        slow   35.3       32.7     0.236%  0.259%  2.0%
+=============================== ====== ========== ======== ======= ======= =====================
+
+The power again excludes the pads. The gates cut the functional workload from 94.58 to 61.60 mW
+and BIST group 3 from 85.47 to 47.99 mW, since the BIST run leaves most gated registers still.
+Scan shift rose from 32.62 to 33.62 mW, because every gate is open in shift and the trees are
+longer. The functional workload is still the heavier one, by a factor of 1.8, and takes the
+1.25 times check at the typical corner. The BIST groups draw 45.92, 45.96, 49.38 and 40.33 mW
+(typical, with pads). The current check passed (``CURRENT PASS``), with the five VDD pads carrying
+51.3 mA together in the functional workload and 26.2 mA in shift at the slow corner.
