@@ -111,7 +111,7 @@ gate's test enable tied low.
 Mutant draw
 -----------
 
-On the final RTL the control draw passes (at least 14 of 20) and the draw over all modules catches
+On the final RTL the control draw passes with 17 of 20 and the draw over all modules catches
 25 of 30, one below the bar of 26 (``mutants 083a8bc``, the locked testbench alone). Two mutants
 were proved equivalent and replaced: one keeps the item test gate open, and one loads the serve
 registers on every open cycle of their gate. Four survivors are those of

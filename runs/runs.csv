@@ -25,3 +25,6 @@ partial sign-off 5c6e384,routed,0.064,0.000,0.010,,,1170600
 record run 7c4fe0f,routed,0.064,0.000,0.045,,,1170522
 release run 4c5849d,routed,0.064,0.000,0.045,,0,1170522
 routing gates 2acd017,routed,0.044,0.000,0.033,46,0,1186686
+sign-off partial b5ff384 (38 gates),routed,-0.033,-0.033,,,0,
+sign-off partial 50ec58a,routed,0.126,0.000,-0.029,,0,
+record run 1.1,routed,0.126,0.000,-0.017,,0,1191530

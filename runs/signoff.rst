@@ -306,3 +306,57 @@ The full pass called for no change of the RTL: its two failures were a constrain
 pairing in the sign-off's comparison. The RTL is therefore frozen at commit cf877ea, the last
 commit that changed ``rtl/``. From here on, an RTL change needs a reason from a report, a review
 or a failing test, written in its commit.
+
+First layouts of release 1.1
+----------------------------
+
+The first layout of the final gated RTL (38 gates, RTL of 083a8bc, flow of b5ff384) was
+run through every check but DRC and LVS. It failed two::
+
+    fail synchroniser/u_core.u_link.write_gray: u_core.u_bist.bist_done to
+      u_core.u_tap.u_done_sync.u_stage0: stage 1 of 2 ... feeds scan_chain2_lockup2, ...
+    fail setup/func/slow_1p08V_125C: -0.032925 ns ..., u_core.u_framer.u_queue.u_macro/A_DOUT[28]
+      to u_core.u_framer.prefetch_record[28]$_DFFE_PP_/D
+
+The stitching had left the TAP's done synchronizer's first stage at the end of the TCK run of
+chain 2, where it drove the lockup latch. It now keeps every first stage off the end of a clock's
+run, as it already did off a chain's end (1d0c31d). The queue's read path into the gated prefetch
+register, on long wires behind a 2x buffer, had met setup on the global routes only. Timing
+repair now keeps 0.1 ns of setup in hand (50ec58a). The run was stopped there.
+
+On the next layout, crossings passed and setup was +0.126 ns, but one scan input missed hold in
+shift mode at the fast corner by 0.029 ns. With a hold margin of 0.15 ns instead of 0.1 (d61c900) it
+missed by 0.017 ns:
+
+::
+
+    fail hold/shift/fast_1p32V_m40C: -0.017232 ns (at least 0), scan_in[3] to
+      u_core.u_peak.product_lower_re[0][3]$_DFF_P_/SCD; 1 of 18808 endpoints miss
+
+The data path already holds about ten hold buffers, and the capture clock arrives about 0.3 ns later
+than in 1.0 with the gates as tree nodes. A delay cell by ECO on the routed database is the
+planned fix, and the miss stands in ``signoff/pending`` with its figure.
+
+Record run 1.1
+--------------
+
+That layout (DEF prefix 4d157db12c7f) was signed off with ``--record`` and every check but DRC
+and LVS (``record run 1.1``), which renewed ``runs/signoff.csv`` in 82d646d::
+
+    PASS  equiv        6 of 6 items passed, 573 s
+    PASS  crossings    12 of 12 items passed, 426 s
+    FAIL  slack        77 of 78 items passed, 584 s
+    PASS  clocks       44 of 44 items passed, 793 s
+    PASS  power        5 of 5 items passed, 1292 s
+    PASS  ir           2 of 2 items passed, 1536 s
+    PASS  gatesim      22 of 22 items passed, 2514 s
+    OPEN  mutants      1 of 2 items passed, 2722 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... synth_cells=62412 ... power_mw=65.853 ... setup_slack_ns=0.12637 hold_slack_ns=-0.017232 ...
+    SIGNOFF FAIL courser_chip (not signed off): 26 passed; failed: slack; open: mutants; ...
+
+The hold row was added to ``signoff/pending`` after the run had read the list, so the run counts
+slack as failed. The own checks on the same layout passed: floorplan (53.9% of the free area
+before the scan flops), clock check, enable check, chains and scan shift, four-state run (26,527
+checks, none unknown), capture (900 patterns, no mismatch), TAP and chain flush replays, pinout,
+drop in every workload and grid current (``runs/drop.rst``, ``runs/clock_gates.rst``).
