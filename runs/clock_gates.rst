@@ -120,3 +120,27 @@ Not run
 
 Equivalence, the bench on the netlists, power and drop, the capture simulation and the other own
 checks were not run on this layout, so it is not signed off.
+
+Final layout, 38 gates
+----------------------
+
+The RTL then joined each unit's per-channel gates into one (``runs/gating.rst``), which leaves 38
+gates: 37 on ``clk`` over 6,067 registers and one on ``smp_clk`` over the 160 FIFO entries. The
+layout of the record run of release 1.1 (DEF prefix 4d157db12c7f) gave, on that run's
+parasitics:
+
+=========== ========== ==================== ========= =========
+Clock       Registers  Insertion delay (ns) Mean (ns) Skew (ns)
+=========== ========== ==================== ========= =========
+clk, all    9,211      2.841 to 3.158       3.019     0.318
+clk, gated  6,067      2.914 to 3.116       3.014     0.201
+clk, rest   3,144      2.841 to 3.158       3.028     0.318
+smp_clk     202        1.743 to 1.760       1.755     0.017
+=========== ========== ==================== ========= =========
+
+Every SRAM leads by 0.367 to 0.463 ns (``CLOCK PASS``). ``make enable-check`` gives the worst
+enable slack over the 38 gates as setup +0.908 ns (slow corner, func, capture and bist, at the
+record gate ``u_cfg.u_gate_records``) and hold +0.358 ns (fast corner, at the read gate of strip
+collar 4). The chain check passed with 9,499 scan flops and gates on ``scan_en`` and three lockup
+latches, and setup closed at +0.126 ns. Hold misses by 0.017 ns at one scan input
+(``runs/signoff.rst``).
