@@ -1,7 +1,7 @@
 Layout with clock gates
 =======================
 
-Release 1.1 puts 92 clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper) into the
+An earlier cut of release 1.1 put 92 clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper) into the
 RTL. Synthesis keeps all of them and gives 62,309 cells (61,905 in 1.0). Of the 9,211 ``clk``
 registers 6,067 lie below 84 gates, and the 160 FIFO entries of ``smp_clk`` below 8 gates. The
 layout was built with ``make synth`` and ``make gds`` at the flow's own thread counts, and timed
