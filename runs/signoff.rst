@@ -360,3 +360,24 @@ slack as failed. The own checks on the same layout passed: floorplan (53.9% of t
 before the scan flops), clock check, enable check, chains and scan shift, four-state run (26,527
 checks, none unknown), capture (900 patterns, no mismatch), TAP and chain flush replays, pinout,
 drop in every workload and grid current (``runs/drop.rst``, ``runs/clock_gates.rst``).
+
+Release run 82d646d (release 1.1)
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release``, ``make handoff`` and ``make handoff-check`` ran in a fresh
+clone of commit 82d646d with an empty ``build/`` and an empty ``HOME``. The routed DEF is the
+record run's, byte for byte (4d157db12c7f). The sign-off ended::
+
+    PASS  equiv        6 of 6 items passed, 142 s
+    FAIL  slack        77 of 78 items passed, 231 s
+    PASS  lvs          25 of 25 items passed, 2029 s
+    PASS  drc          3 of 3 items passed, 2240 s
+    PASS  gatesim      22 of 22 items passed, 1869 s
+    FAIL  mutants      1 of 2 items passed, 1769 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... synth_cells=62412 ... power_mw=65.853 ... setup_slack_ns=0.12637 hold_slack_ns=-0.017232 ...
+    SIGNOFF FAIL courser_chip (not signed off): 28 passed; failed: mutants, slack; not applicable: lock, frozen, rebuilt, levels
+
+The two failures are the items of ``signoff/pending``, which a release does not allow: the one
+scan input that misses hold by 0.017 ns and the mutant draw of 25 of 30. Every other check passed,
+the power goal of 70 mW among them, and every figure lay within 2% of the record. OWN_RESULT
