@@ -380,4 +380,6 @@ record run's, byte for byte (4d157db12c7f). The sign-off ended::
 
 The two failures are the items of ``signoff/pending``, which a release does not allow: the one
 scan input that misses hold by 0.017 ns and the mutant draw of 25 of 30. Every other check passed,
-the power goal of 70 mW among them, and every figure lay within 2% of the record. OWN_RESULT
+the power goal of 70 mW among them, and every figure lay within 2% of the record. Every own check passed after it (floorplan, chains and scan shift, capture, four-state run,
+drop, grid current, clock and enable checks, pinout, TAP and chain flush replays), and ``make
+handoff`` and ``make handoff-check`` passed. The whole script took 79 minutes.
