@@ -320,15 +320,16 @@ a net the netlist lacks.
 What was produced and checked
 -----------------------------
 
-``make handoff`` was run on the routed layout of release 1.0, which ``make signoff`` built in a
-clean checkout of commit 4c5849d (``release run 4c5849d``: routed DEF with SHA-256 prefix
-8bbc3256f60c, GDS 0427313f195e). It wrote every view above and then ran ``make handoff-check``,
-which passed; ``make handoff-check`` was also run again on its own and passed. The hand-off GDS is
-the signed-off GDS, byte for byte. The netlist, the abstract and all three timing views have the
-same 69 ports (65 signals and four supplies), the abstract and the GDS are 2,800 by 2,480 um, all
-three SPEF were read with no unresolved node, and each mode's constraints were read with its
-clocks (clk, smp_clk and tck, and rpt_clk in every mode but shift). ``make handoff-check-fails``
-was not run again on these views.
+``make handoff`` was run on the routed layout of release 1.1, which ``make signoff`` built in a
+clean checkout of commit 82d646d (``release run 82d646d``: routed DEF with SHA-256 prefix
+4d157db12c7f). It wrote every view above, and ``make handoff-check`` then passed: the netlist, the
+abstract and all three timing views have the same 69 ports, all three SPEF were read with no
+unresolved node, and each mode's constraints were read with its clocks (clk, smp_clk and tck, and
+rpt_clk in every mode but shift). ``make handoff-check-fails`` was not run again on these views.
+
+The slack table and the comparison with flat timing below are those of release 1.0's views
+(``release run 4c5849d``). They were not run again on the views of release 1.1, whose layout
+differs by the clock gates and their trees.
 
 The sessions that wrote the timing views, one session for each corner, reported these worst
 slacks of the whole die in the func mode. They come from the hand-off's own extraction and are not
