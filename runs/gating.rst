@@ -61,10 +61,8 @@ an edge:
     xsim: ERROR at   169.093 ns, clk cycle 0 after the resets: rpt_data=xxxxxxxxxxxxxxxx
 
 An asynchronous reset on these registers and their sources cured the run, but the proof against
-1.0 then failed, since it pairs registers with their clear pins and 426 points differed::
-
-    diagnosis: points that differ ... u_core.u_cfg.packet_check[0]$_DFF_P_:clear ...
-    Verdict: NOT-EQUIVALENT (exit 1)
+1.0 then ended not equivalent (exit 1), since it pairs registers with their clear pins and 426
+points differed, the first of them the clear of ``u_cfg.packet_check[0]``.
 
 The final RTL has no new reset. Each change-gated gate also opens on every event that sets a
 valid bit that qualifies its registers, so an unknown register loads a known value on a known
@@ -94,16 +92,11 @@ Proof against release 1.0
 ``make equiv-release`` proves the synthesized netlist of the gated RTL equal to release 1.0, with
 the gates taken as enables, in two steps: 1.0's netlist from the current synthesis script against
 the 1.0 RTL, then the gated netlist against that netlist, register by register. Straight against
-the 1.0 RTL the proof gave no answer in 10 minutes. On the final RTL::
-
-    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
-    Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, ... clock_gates: as_enables
-    eqcheck: PASS
-
-``make equiv-release-fails`` removes ``link_hold`` from the chirp count gate's enable and ends::
-
-    equiv-release-fails: the proof found the missing term: eqcheck: first difference at
-    u_core.u_chirp.phase[0][0]:data
+the 1.0 RTL the proof gave no answer in 10 minutes. On the final RTL both steps ended equivalent
+(exit 0), the first with registers free from the reset and the second register by register with
+the gates as enables. ``make equiv-release-fails`` removes ``link_hold`` from the chirp count
+gate's enable, and the second step then ends not equivalent (exit 1) at the data of
+``u_chirp.phase[0][0]``. The checker's verdict lines are kept in ``tools/README.rst``.
 
 Both steps cover the functional mode, with ``scan_en`` and ``test_mode`` held at 0 and every
 gate's test enable tied low.
