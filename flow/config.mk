@@ -82,7 +82,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export CONSTRAINTS_SDC = $(PROJECT_ROOT)/constraints/flow.sdc
 export SRAM_CLOCK_LEAD = 0.4
 # Hold repair keeps 0.15 ns in hand. With 0.1 the scan input of chain 3 missed hold in shift mode
-# at the fast corner by 0.029 ns at the sign-off's extraction of the gated layout.
+# at the fast corner by 0.029 ns at the sign-off's extraction of the gated layout, and by 0.017 ns
+# with 0.15; the hold repair after routing (section below) mends what the routed wires leave short.
 export HOLD_SLACK_MARGIN = 0.15
 
 # Setup repair keeps 0.1 ns in hand, because the queue SRAM's read path into the gated prefetch
@@ -104,3 +105,12 @@ export DECAP_GATE_AREA = 7000
 # Metal fill is drawn on the merged GDS by the kit's own script, so the flow's fill step is left out.
 export USE_FILL = 0
 export SEAL_GDS = $(WORK_HOME)/finish/$(FLOW_VARIANT)/sealring.gds
+
+# Hold repair after routing
+# The scan inputs' first flops, on the routed wires, lie below the margin that repair kept ahead
+# of routing. Delay cells go ahead of every endpoint below ROUTED_HOLD_MARGIN, from the smallest
+# of ROUTED_HOLD_CELLS up, at most ROUTED_HOLD_MOST_CELLS to an endpoint; setup keeps
+# SETUP_SLACK_MARGIN.
+export ROUTED_HOLD_MARGIN = 0.1
+export ROUTED_HOLD_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+export ROUTED_HOLD_MOST_CELLS = 3

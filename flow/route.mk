@@ -17,7 +17,7 @@ ROUTE_MAKE = taskset -c $(ROUTE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOM
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(ROUTE_THREADS)
 
-.PHONY: cts grt route gds route-picture units-picture clock-check enable-check enable-check-fails
+.PHONY: cts grt hold route gds route-picture units-picture clock-check enable-check enable-check-fails
 
 # Hash one section of the settings
 # A stage restarts when its own section of flow/config.mk changes, not on every edit of the file.
@@ -32,6 +32,9 @@ $(ROUTE_STAMPS)/clock_tree.sha256: flow/config.mk
 
 $(ROUTE_STAMPS)/routing.sha256: flow/config.mk
 	$(call section_stamp,Routing)
+
+$(ROUTE_STAMPS)/routed_hold.sha256: flow/config.mk
+	$(call section_stamp,Hold repair after routing)
 
 $(ROUTE_STAMPS)/finishing.sha256: flow/config.mk
 	$(call section_stamp,Finishing)
@@ -72,12 +75,25 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 
 # Add decaps, route in detail, repair on the extracted wires and fill the rows
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_decap.tcl flow/route_repair.tcl \
-		flow/clock_latency.tcl
+		flow/route_lib.tcl flow/clock_latency.tcl
 	$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Repair hold on the extracted wires, route the new cells and fill the rows again
+$(FLOW_RESULTS)/5_4_hold.odb: $(FLOW_RESULTS)/5_route.odb flow/route_hold.tcl flow/route_lib.tcl \
+		$(ROUTE_STAMPS)/routed_hold.sha256
+	rm -f $@
+	$(ROUTE_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_hold.tcl RUN_LOG_NAME_STEM=5_4_hold
+	@test -f $@
+	@grep -h '^route_hold:' $(FLOW_WORK)/logs/ihp-sg13g2/courser_chip/$(FLOW_VARIANT)/5_4_hold.log
+
+hold: $(FLOW_RESULTS)/5_4_hold.odb
+
 # Extract, report and write the final DEF and netlist
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
-	$(ROUTE_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# The flow's metal fill is not used, so the repaired database stands for its result.
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_4_hold.odb
+	cp $(FLOW_RESULTS)/5_4_hold.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	$(ROUTE_MAKE) do-6_final.sdc do-6_report
 
 route: $(FLOW_RESULTS)/6_final.def
 	@mkdir -p $(FINAL_DIR)

@@ -1,68 +1,7 @@
 # Courser-CSD repair after detailed routing
 
 source [file join [file dirname [info script]] clock_latency.tcl]
-
-proc extract_wires {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef_file [file join $::env(RESULTS_DIR) 5_2_route.spef]
-  write_spef $spef_file
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef_file
-  }
-}
-
-proc cell_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $places
-}
-
-# Collect the nets of every cell that is new, resized or moved
-proc touched_nets {before} {
-  set nets [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return $nets
-}
-
-# Route the touched nets again, with nets whose pins were moved by name
-# Their old wires no longer match their pins, so they are taken out before the incremental
-# global route and the detailed route, which leaves every other wire in place.
-proc route_again {before rewired} {
-  set block [ord::get_db_block]
-  if {[dict size [touched_nets $before]] == 0 && [llength $rewired] == 0} {
-    puts "route_repair: no cell changed"
-    return
-  }
-  global_route -start_incremental
-  detailed_placement
-  global_connect
-  set nets [touched_nets $before]
-  foreach name $rewired {
-    dict set nets $name [$block findNet $name]
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  puts "route_repair: routing [dict size $nets] touched nets again"
-  detailed_route {*}$::all_args
-}
+source [file join [file dirname [info script]] route_lib.tcl]
 
 proc mean_latency {pins half_period} {
   set sum 0.0
@@ -120,7 +59,7 @@ proc size_leads {buffer drivers} {
 # The global routes underestimate the load of some long nets by more than the margin kept at
 # global routing, so slew and capacitance are checked again on the extracted wires.
 define_process_corner -ext_model_index 0 X
-extract_wires
+extract_wires 5_2_route.spef
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -182,7 +121,7 @@ foreach buffer $sram_buffers {
 }
 if {[llength $rewired] > 0} {
   route_again $before $rewired
-  extract_wires
+  extract_wires 5_2_route.spef
 }
 
 # Note each cell's master and place
@@ -277,7 +216,7 @@ foreach buffer $sram_buffers {
 route_again $before {}
 
 # Report the SRAM leads on the final wires
-extract_wires
+extract_wires 5_2_route.spef
 set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
 set register_mean [mean_latency [register_clock_pins clk] $half_period]
 foreach buffer $sram_buffers {
