@@ -174,9 +174,14 @@ foreach name $endpoints {
 }
 
 # Place the new cells and route their nets
-# Every cell that was there stays where it is, and the fillers make room for the new ones.
+# Every cell that was there stays where it is, and the fill cells make room for the new ones.
+# remove_fillers would take the decap cells out as well, so only FILL_CELLS are removed.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+  }
+}
 set statuses [dict create]
-remove_fillers
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
     dict set statuses [$inst getName] [$inst getPlacementStatus]
