@@ -4,6 +4,7 @@ include tools/tools.mk
 include tests/xsim.mk
 include tests/duty.mk
 include tests/gating.mk
+include tests/mutants.mk
 .DEFAULT_GOAL := all
 
 LANES ?= 2
@@ -159,6 +160,7 @@ ci:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory gating-tests
 	$(MAKE) --no-print-directory gating-tests-fails
+	$(MAKE) --no-print-directory mutant-proof-fails
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv
@@ -176,11 +178,11 @@ ci:
 # utilization and floorplan rules, the chains and their shift, the two-pulse capture against the
 # placed netlist, the four-state simulation after reset, the drop in the functional, scan-shift
 # and BIST workloads, the grid's current density, the clock arrivals, the timing of the clock
-# gates' enables, the pinout, and the replay of the tester's TAP and scan sequences. The target
-# fails if the sign-off or any of them does.
+# gates' enables, the pinout, the replay of the tester's TAP and scan sequences, and the proof of
+# the packet checksum survivor. The target fails if the sign-off or any of them does.
 # SIGNOFF_FLAGS passes options to the sign-off, such as --record to renew runs/signoff.csv.
 SIGNOFF_OWN_CHECKS := check-floorplan scan-final scan-capture xsim-final drop current-check clock-check \
-	enable-check pinout-check tap-replay scan-replay
+	enable-check pinout-check tap-replay scan-replay mutant-proof
 
 signoff: $(NETLIST) gds
 	-$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/courser_chip
