@@ -321,8 +321,8 @@ What was produced and checked
 -----------------------------
 
 ``make handoff`` was run on the routed layout of release 1.1, which ``make signoff`` built in a
-clean checkout of commit 82d646d (``release run 82d646d``: routed DEF with SHA-256 prefix
-4d157db12c7f). It wrote every view above, and ``make handoff-check`` then passed: the netlist, the
+clean checkout of commit 63ed0ca (``release run 63ed0ca``: routed DEF with SHA-256 prefix
+768558b9764c). It wrote every view above, and ``make handoff-check`` then passed: the netlist, the
 abstract and all three timing views have the same 69 ports, all three SPEF were read with no
 unresolved node, and each mode's constraints were read with its clocks (clk, smp_clk and tck, and
 rpt_clk in every mode but shift). ``make handoff-check-fails`` was not run again on these views.

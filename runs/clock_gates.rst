@@ -143,4 +143,6 @@ enable slack over the 38 gates as setup +0.908 ns (slow corner, func, capture an
 record gate ``u_cfg.u_gate_records``) and hold +0.358 ns (fast corner, at the read gate of strip
 collar 4). The chain check passed with 9,499 scan flops and gates on ``scan_en`` and three lockup
 latches, and setup closed at +0.126 ns. Hold misses by 0.017 ns at one scan input
-(``runs/signoff.rst``).
+(``runs/signoff.rst``). The hold repair after routing later mended it with one delay cell, and on
+that layout (``release run 63ed0ca``) the clk skew is 0.317 ns and the SRAMs lead by 0.368 to
+0.464 ns, with the enable slacks unchanged.

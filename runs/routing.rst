@@ -92,6 +92,30 @@ buffers along the raw reset, which then missed its bound by 1.5 ns. Timing is no
 these wires, since the extraction counts the metal of each input pad's pin as 1.5 pF of wire.
 Antennas are repaired after global routing and again after detailed routing.
 
+Hold repair after routing
+-------------------------
+
+A stage of its own (``flow/route_hold.tcl``, ``make hold``) follows detailed routing and writes
+``5_4_hold.odb``, which the final report and the DEF take in place of the routed database. It
+extracts the routed wires and reads them at both corners without the nets from the ports to
+their pads, since the extraction counts the metal of each bond pad and pad pin as about 1.8 pF
+of wire there, which sign-off leaves out. With those nets the scan inputs' setup read 6 ns short
+and their hold 0.06 ns too low. Each endpoint below ``ROUTED_HOLD_MARGIN`` (0.1 ns) of hold
+slack then gets a delay cell in front of it, the smallest of ``ROUTED_HOLD_CELLS`` that lifts it
+to the margin, as long as its setup slack keeps ``SETUP_SLACK_MARGIN``. Every cell that was
+there is locked, only the fill cells are taken out to make room, and the new nets are routed
+again. ``remove_fillers`` is not used, because it also removes the decaps.
+
+In release 1.1 the stage finds one endpoint, the first flop of chain 3 behind ``scan_in[3]``,
+at +0.073 ns. A ``sg13g2_buf_1`` lifts it to +0.109 ns, with setup at +0.133 ns, both in the
+stage's own reading. Sign-off reads that endpoint 0.09 ns worse for hold, mostly because its
+capture clock arrives 0.075 ns later there, and 0.01 ns worse for setup. The sign-off of the
+repaired layout gives hold +0.019 ns and setup +0.120 ns at this one path, the worst of the
+chip for both (``record run c712701``, ``runs/signoff.rst``). A larger cell would break setup:
+in the functional, capture and BIST modes the path from ``scan_in`` to the flop's scan input is
+bounded by one core clock period from the pin's 40% input delay, without credit for the clock
+tree, and ``sg13g2_dlygate4sd1_1`` costs about 0.26 ns at the slow corner.
+
 Before detailed routing, ``flow/route_decap.tcl`` solves the core supply and puts decaps
 where it sags most, 7,000 um2 of gate area in about 2,900 cells. After detailed routing the
 rows are closed with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, since decap cells placed

@@ -383,3 +383,89 @@ scan input that misses hold by 0.017 ns and the mutant draw of 25 of 30. Every o
 the power goal of 70 mW among them, and every figure lay within 2% of the record. Every own check passed after it (floorplan, chains and scan shift, capture, four-state run,
 drop, grid current, clock and enable checks, pinout, TAP and chain flush replays), and ``make
 handoff`` and ``make handoff-check`` passed. The whole script took 79 minutes.
+
+Hold repair after routing
+-------------------------
+
+The hold miss was mended by a new stage after detailed routing (``flow/route_hold.tcl``, 6c522a2
+and c712701), which ``runs/routing.rst`` describes. The routed database before it is unchanged:
+written out through the final report, it gives the DEF of release 1.1's first layout byte for
+byte (4d157db12c7f). The repair puts one ``sg13g2_buf_1`` (``hold_routed26902``) ahead of the
+scan input of ``u_core.u_peak.product_lower_re[0][3]``, and three fill cells make room for it.
+
+A first version of the stage used ``remove_fillers`` to make that room. That command also
+removes the decap cells, and the DEF lost 2,794 of them. A sign-off of timing, clocks, routing
+and placement on that layout already gave hold +0.019 ns, but the layout was dropped, and the
+stage now removes only the fill cells (c712701).
+
+Record run c712701
+------------------
+
+The repaired layout (DEF prefix 768558b9764c) was signed off with ``--record`` and every check
+but DRC and LVS (``record run c712701``), which renewed ``runs/signoff.csv`` in 2c555be::
+
+    PASS  slack        78 of 78 items passed, 358 s
+    PASS  clocks       44 of 44 items passed, 637 s
+    PASS  routing      6 of 6 items passed, 1086 s
+    PASS  rtl          6 of 6 items passed, 1298 s
+    PASS  power        5 of 5 items passed, 1445 s
+    PASS  ir           2 of 2 items passed, 1586 s
+    PASS  gatesim      22 of 22 items passed, 1766 s
+    OPEN  mutants      1 of 2 items passed, 1771 s
+    figures: ... power_mw=65.853 period_ns=8.474 setup_slack_ns=0.12027 hold_slack_ns=0.019168 ...
+    SIGNOFF PARTIAL courser_chip (not signed off): 27 passed; open: mutants; not applicable: frozen, rebuilt, levels, record; not run: drc, lvs
+
+=============================== ==================== ====================
+Figure                          record run 1.1       record run c712701
+=============================== ==================== ====================
+Hold, worst of all modes (ns)   -0.017               +0.019
+Setup, worst of all modes (ns)  +0.126               +0.120
+Workload power (mW)             65.853               65.853
+Cells, synthesized              62,412               62,412
+=============================== ==================== ====================
+
+Both worst figures now sit on the same path, ``scan_in[3]`` into the first flop of chain 3:
+hold in shift mode at the fast corner, setup in the functional, capture and BIST modes at the
+slow corner.
+
+The mutant draw is unchanged, 25 of 30. Its new survivor shows only while ``scan_en`` is high,
+when every clock gate opens. The sign-off sets such a mutant aside where ``[[inserted]]`` holds
+``scan_en`` at 0, but its analysis gave no verdict on this design, as before with ``patience``
+at 4. A trial at 12 did not change the prover's limit and was stopped. ``make mutant-proof``
+(bd2b79f) proves the decoder's outputs unchanged by the mutant with ``scan_en`` held at 0, from
+a start of zeros, in 13.5 minutes, and ``make mutant-proof-fails`` sees the same miter fail on
+a fault in the payload sum and on the survivor with ``scan_en`` free::
+
+    mutant-proof: packet checksum survivor, scan_en held at 0
+    SBY  6:36:32 [packet_check_held] summary: engine_0 (abc pdr) returned PASS
+    SBY  6:36:32 [packet_check_held] DONE (PASS, rc=0)
+    mutant-proof-fails: planted
+    SBY  6:22:54 [packet_check_planted] DONE (FAIL, rc=0)
+    mutant-proof-fails: free
+    SBY  6:22:58 [packet_check_free] DONE (FAIL, rc=0)
+
+The row in ``signoff/pending`` now begins with 'tool:' and names the proof that stands in.
+
+Release run 63ed0ca (release 1.1)
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit 63ed0ca with an empty
+``build/`` and an empty ``HOME``, and took 76 minutes with its own checks. The routed DEF is the
+record run's, byte for byte (768558b9764c). The sign-off ended::
+
+    PASS  slack        78 of 78 items passed, 233 s
+    FAIL  mutants      1 of 2 items passed, 1722 s
+    PASS  lvs          25 of 25 items passed, 1754 s
+    PASS  drc          3 of 3 items passed, 1846 s
+    PASS  gatesim      22 of 22 items passed, 2020 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=65.853 ... setup_slack_ns=0.12027 hold_slack_ns=0.019168 ...
+    SIGNOFF FAIL courser_chip (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, levels
+
+The one failure is the 'tool:' row of the mutant draw, which a release does not allow. Every own
+check passed after it, with the figures of release 1.1's first layout but for the clock check
+(skew 0.317 ns, SRAM leads 0.368 to 0.464 ns) and ``make mutant-proof``, which passed in 13.5
+minutes. The script that ran the release stopped after ``make signoff`` failed, so ``make
+handoff`` and ``make handoff-check`` were run after it in the same clone, with an empty ``HOME``:
+both passed in 99 seconds, with 69 ports in the netlist, the abstract and each timing
+view, every SPEF read, and each mode's constraints read with its clocks.
