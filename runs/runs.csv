@@ -29,5 +29,6 @@ sign-off partial b5ff384 (38 gates),routed,-0.033,-0.033,,,0,
 sign-off partial 50ec58a,routed,0.126,0.000,-0.029,,0,
 record run 1.1,routed,0.126,0.000,-0.017,,0,1191530
 release run 82d646d,routed,0.126,0.000,-0.017,,0,1191530
+sign-off partial 6c522a2 (decaps lost),routed,0.120,0.000,0.019,,0,
 record run c712701,routed,0.120,0.000,0.019,,0,1191533
 release run 63ed0ca,routed,0.120,0.000,0.019,,0,1191533

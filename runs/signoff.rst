@@ -395,8 +395,9 @@ scan input of ``u_core.u_peak.product_lower_re[0][3]``, and three fill cells mak
 
 A first version of the stage used ``remove_fillers`` to make that room. That command also
 removes the decap cells, and the DEF lost 2,794 of them. A sign-off of timing, clocks, routing
-and placement on that layout already gave hold +0.019 ns, but the layout was dropped, and the
-stage now removes only the fill cells (c712701).
+and placement on that layout (``sign-off partial 6c522a2``) already gave hold +0.019 ns and
+setup +0.120 ns, but the layout was dropped, and the stage now removes only the fill cells
+(c712701).
 
 Record run c712701
 ------------------
