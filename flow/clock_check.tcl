@@ -1,16 +1,8 @@
 # Courser-CSD clock arrival check
 
 # Read the slow corner and the routed chip
-foreach lib $::env(CLOCK_LIBS) {
-  read_liberty $lib
-}
-foreach lef $::env(CLOCK_LEFS) {
-  read_lef $lef
-}
-read_def $::env(CLOCK_DEF)
-read_sdc $::env(CLOCK_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(CLOCK_SPEF)
+set read_prefix CLOCK
+source [file join [file dirname [info script]] read_routed.tcl]
 source [file join [file dirname [info script]] clock_latency.tcl]
 
 set failures 0

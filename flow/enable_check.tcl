@@ -1,16 +1,8 @@
 # Courser-CSD clock gate enable timing
 
 # Read the corner and the routed chip
-foreach lib $::env(ENABLE_LIBS) {
-  read_liberty $lib
-}
-foreach lef $::env(ENABLE_LEFS) {
-  read_lef $lef
-}
-read_def $::env(ENABLE_DEF)
-read_sdc $::env(ENABLE_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(ENABLE_SPEF)
+set read_prefix ENABLE
+source [file join [file dirname [info script]] read_routed.tcl]
 
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(ENABLE_CORNER)

@@ -26,47 +26,14 @@ set most_cells $::env(ROUTED_HOLD_MOST_CELLS)
 # input then takes 1.5 ns at the fast corner, and setup from the scan inputs reads 6 ns short.
 # Those nets are dropped from a copy of the parasitics before it is read.
 proc read_wires_without_ports {spef_name} {
-  set block [ord::get_db_block]
   set port_nets [dict create]
-  foreach bterm [$block getBTerms] {
+  foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net ne "NULL"} {
       dict set port_nets [$net getName] 1
     }
   }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef_file [file join $::env(RESULTS_DIR) $spef_name]
-  write_spef $spef_file.all
-  set in [open $spef_file.all r]
-  set out [open $spef_file w]
-  set indexes [dict create]
-  set dropped 0
-  set skipping 0
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
-      if {[dict exists $port_nets [string map {\\ {}} $name]]} {
-        dict set indexes "*$index" 1
-      }
-    } elseif {[regexp {^\*D_NET (\S+) } $line -> index]} {
-      set skipping [dict exists $indexes $index]
-      incr dropped $skipping
-    }
-    if {!$skipping} {
-      puts $out $line
-    }
-    if {$skipping && $line eq "*END"} {
-      set skipping 0
-    }
-  }
-  close $in
-  close $out
-  file delete $spef_file.all
-  if {$dropped != [dict size $indexes] || $dropped == 0} {
-    error "route_hold: dropped $dropped port nets of [dict size $indexes] named"
-  }
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef_file
-  }
+  set dropped [extract_wires $spef_name [dict keys $port_nets]]
   puts "route_hold: read the extracted wires without the $dropped nets of the ports"
 }
 
@@ -150,13 +117,13 @@ foreach name $endpoints {
       if {$smaller == 0} {
         take_out $inst
         set inst ""
+        set setup [end_slack $pin max]
         break
       }
       $inst swapMaster [$db findMaster [lindex $cells [expr {$smaller - 1}]]]
       set setup [end_slack $pin max]
     }
     set hold [end_slack $pin min]
-    set setup [end_slack $pin max]
     if {$inst eq ""} {
       set reason "bound by setup"
       break
@@ -189,7 +156,7 @@ foreach inst [$block getInsts] {
   }
 }
 set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_4_hold_drc.rpt -verbose 1]
-route_again $before {}
+route_again $before {} route_hold
 foreach inst [$block getInsts] {
   if {[dict exists $statuses [$inst getName]]} {
     $inst setPlacementStatus [dict get $statuses [$inst getName]]
