@@ -120,7 +120,8 @@ after 40 minutes. The testbench is locked for this release, so the draw stays op
 That reasoning missed the test pin. While ``scan_en`` is high, every gate opens in every cycle,
 and the forced bit then reaches a checksum between a header and its payload. The sign-off sets
 aside a mutant that shows only when a gate's test pin rises, since ``[[inserted]]`` holds
-``scan_en`` at 0, but its analysis gave no verdict on this design. ``make mutant-proof`` proves
+``scan_en`` at 0, but its analysis ends with a difference in frame 73 of its own model of the chip
+(``runs/signoff.rst``, section Mutant draw tried again). ``make mutant-proof`` proves
 the decoder's outputs unchanged by the mutant with ``scan_en`` held at 0, and ``make
 mutant-proof-fails`` shows that they change with ``scan_en`` free (``runs/signoff.rst``,
 record run c712701). The row in ``signoff/pending`` is now a 'tool:' row with that proof standing

@@ -432,7 +432,9 @@ slow corner.
 The mutant draw is unchanged, 25 of 30. Its new survivor shows only while ``scan_en`` is high,
 when every clock gate opens. The sign-off sets such a mutant aside where ``[[inserted]]`` holds
 ``scan_en`` at 0, but its analysis gave no verdict on this design, as before with ``patience``
-at 4. A trial at 12 did not change the prover's limit and was stopped. ``make mutant-proof``
+at 4. A trial at 12 did not change the prover's limit and was stopped. (This was read from the
+first mutant run's log only; the later logs end with a counterexample, as the section Mutant draw
+tried again below records.) ``make mutant-proof``
 (bd2b79f) proves the decoder's outputs unchanged by the mutant with ``scan_en`` held at 0, from
 a start of zeros, in 13.5 minutes, and ``make mutant-proof-fails`` sees the same miter fail on
 a fault in the payload sum and on the survivor with ``scan_en`` free::
@@ -470,3 +472,40 @@ minutes. The script that ran the release stopped after ``make signoff`` failed, 
 handoff`` and ``make handoff-check`` were run after it in the same clone, with an empty ``HOME``:
 both passed in 99 seconds, with 69 ports in the netlist, the abstract and each timing
 view, every SPEF read, and each mode's constraints read with its clocks.
+
+Mutant draw tried again (mutant run 99d070b)
+--------------------------------------------
+
+``signoff run signoff/courser_chip.toml --only mutants`` ran again at commit 99d070b with 14
+cores, in 404 seconds. The draw and its verdicts are those of the release run: 25 of 30 over all
+modules (open), 17 of 20 in control logic, with the same five and three survivors::
+
+    OPEN  mutants      1 of 2 items passed, 404 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+            pass control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+The sign-off keeps the log of its set-aside analysis for each survivor in
+``mutants/proofs/spread*.log``. For survivor 4 it ends::
+
+    Output 0 of miter "spread" was asserted in frame 73.  Time =     4.78 sec
+
+So the analysis does reach a verdict on this survivor: it finds a difference in frame 73 of its
+own model of the chip, and the mutant stays a survivor. The sign-off keeps neither that model nor
+the trace, so which difference it found is not known here. The earlier record of the 'tool:' row
+said that the analysis gave no verdict within its time limit. That was true of the first mutant
+run on the gated RTL only, whose log ends at the prover's CPU limit; the logs of the later runs,
+``record run c712701`` and ``release run 63ed0ca`` among them, end with the same counterexample
+at frame 73. The row in ``signoff/pending`` now says so.
+
+A second trial held the core side of the ``scan_en`` pad at 0 as well (``hold = { scan_en = 0,
+"u_pad_scan_en/p2c" = 0 }`` under ``[[inserted]]``), in case the analysis cuts the pad cell out
+and leaves the gates' test pins free. It ended in 433 seconds with the same draw and the same
+counterexample at frame 73, so the setting was not kept.
+
+``make mutant-proof`` stands as before: with ``scan_en`` held at 0 and from a start of zeros, the
+decoder's outputs are the same with and without the mutant, and its model of the clock gate cell
+has the function of the kit's model (a latch open while the clock is low on ``GATE`` or ``SCE``,
+and an AND with the clock). In the chip, ``scan_en`` high also turns every scan flop to its scan
+input, so the hold path of the checksum loads nothing while the gates are forced open. By that
+reasoning, which was not proved on the netlist, the survivor can show only in the RTL, which has
+no scan multiplexers.
