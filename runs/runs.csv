@@ -32,3 +32,4 @@ release run 82d646d,routed,0.126,0.000,-0.017,,0,1191530
 sign-off partial 6c522a2 (decaps lost),routed,0.120,0.000,0.019,,0,
 record run c712701,routed,0.120,0.000,0.019,,0,1191533
 release run 63ed0ca,routed,0.120,0.000,0.019,,0,1191533
+check run 743b5be,routed,0.120,0.000,0.019,,0,1191533

@@ -509,3 +509,33 @@ and an AND with the clock). In the chip, ``scan_en`` high also turns every scan 
 input, so the hold path of the checksum loads nothing while the gates are forced open. By that
 reasoning, which was not proved on the netlist, the survivor can show only in the RTL, which has
 no scan multiplexers.
+
+Check run 743b5be
+-----------------
+
+The layout scripts were refactored after release 1.1 (3e56301: one SPEF filter and one routed-chip
+read for the hold repair and the own timing checks). To show that the refactored flow rebuilds the
+released layout, ``make signoff SIGNOFF_FLAGS=--release``, ``make handoff`` and ``make
+handoff-check`` ran in a fresh clone of commit 743b5be with an empty ``build/`` and an empty
+``HOME``, in 87 minutes for the sign-off with its own checks and 2 minutes for the hand-off. The
+routed DEF is byte for byte that of release 1.1 (768558b9764c). The sign-off ended::
+
+    PASS  equiv        6 of 6 items passed, 118 s
+    PASS  slack        78 of 78 items passed, 255 s
+    FAIL  mutants      1 of 2 items passed, 1763 s
+    PASS  gatesim      22 of 22 items passed, 1936 s
+    PASS  lvs          25 of 25 items passed, 2141 s
+    PASS  drc          3 of 3 items passed, 2224 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=65.853 ... setup_slack_ns=0.12027 hold_slack_ns=0.019168 ...
+    SIGNOFF FAIL courser_chip (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels
+
+As in the release run, the one failure is the 'tool:' row of the mutant draw. The lock check was
+not applicable there, since that clone had no locked copy beside it; ``signoff lock`` on the
+working tree at 99d070b gave ``LOCK PASS`` (47 locked files, none missing or changed). Every own
+check passed with release 1.1's figures: chains of 1,182 to 1,183 flops with 3 lockup latches and
+0 bits wrong in the shift of the routed netlist, 0 of 26,527 four-state pin checks unknown, drop
+0.390% and 0.416% in the functional workload, clock skew 0.317 ns (gated registers 0.201 ns), SRAM
+leads 0.368 to 0.464 ns, every gate enable met in every mode and corner, and ``make mutant-proof``.
+The hand-off check read every view, with 69 ports and no unread SPEF or SDC entry. The bench note
+gave 54 s for all runs.
