@@ -432,9 +432,9 @@ slow corner.
 The mutant draw is unchanged, 25 of 30. Its new survivor shows only while ``scan_en`` is high,
 when every clock gate opens. The sign-off sets such a mutant aside where ``[[inserted]]`` holds
 ``scan_en`` at 0, but its analysis gave no verdict on this design, as before with ``patience``
-at 4. A trial at 12 did not change the prover's limit and was stopped. (This was read from the
-first mutant run's log only; the later logs end with a counterexample, as the section Mutant draw
-tried again below records.) ``make mutant-proof``
+at 4. A trial at 12 did not change the prover's limit and was stopped. (This was read from one
+run's log only; the later logs end with a counterexample, as the section Mutant draw tried again
+below records.) ``make mutant-proof``
 (bd2b79f) proves the decoder's outputs unchanged by the mutant with ``scan_en`` held at 0, from
 a start of zeros, in 13.5 minutes, and ``make mutant-proof-fails`` sees the same miter fail on
 a fault in the payload sum and on the survivor with ``scan_en`` free::
@@ -492,10 +492,10 @@ The sign-off keeps the log of its set-aside analysis for each survivor in
 So the analysis does reach a verdict on this survivor: it finds a difference in frame 73 of its
 own model of the chip, and the mutant stays a survivor. The sign-off keeps neither that model nor
 the trace, so which difference it found is not known here. The earlier record of the 'tool:' row
-said that the analysis gave no verdict within its time limit. That was true of the first mutant
-run on the gated RTL only, whose log ends at the prover's CPU limit; the logs of the later runs,
-``record run c712701`` and ``release run 63ed0ca`` among them, end with the same counterexample
-at frame 73. The row in ``signoff/pending`` now says so.
+said that the analysis gave no verdict within its time limit. Of the logs still on the machine,
+one earlier mutant run's ends at the prover's CPU limit, and those of every later run, ``record
+run c712701`` and ``release run 63ed0ca`` among them, end with the same counterexample at frame
+73; the logs of older runs were not kept. The row in ``signoff/pending`` now says so.
 
 A second trial held the core side of the ``scan_en`` pad at 0 as well (``hold = { scan_en = 0,
 "u_pad_scan_en/p2c" = 0 }`` under ``[[inserted]]``), in case the analysis cuts the pad cell out
