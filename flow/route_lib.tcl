@@ -20,6 +20,23 @@ proc extract_wires {spef_name {drop_nets {}}} {
   return $dropped
 }
 
+# Read the extracted wires without the wires of the ports
+# The extraction counts the metal of each bond pad and pad pin as wire of the net from the port to
+# its pad, about 1.8 pF, which the sign-off's extraction leaves out. The driving cell of every
+# input then takes 1.5 ns at the fast corner, and setup from the scan inputs reads 6 ns short.
+# Those nets are dropped from a copy of the parasitics before it is read.
+proc read_wires_without_ports {spef_name stage} {
+  set port_nets [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      dict set port_nets [$net getName] 1
+    }
+  }
+  set dropped [extract_wires $spef_name [dict keys $port_nets]]
+  puts "$stage: read the extracted wires without the $dropped nets of the ports"
+}
+
 # Copy a SPEF file without the nets that are named, and fail where none of them was there
 proc drop_spef_nets {in_file out_file names} {
   set wanted [dict create]
@@ -53,6 +70,148 @@ proc drop_spef_nets {in_file out_file names} {
     error "drop_spef_nets: dropped $dropped nets of [dict size $indexes] found"
   }
   return $dropped
+}
+
+# Worst slack of one check at a pin, or "none" where no path ends there
+proc end_slack {pin delay} {
+  set ends [find_timing_paths -to $pin -path_delay $delay -group_path_count 1 \
+    -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return none
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# Take a delay cell out again and give its loads back to the net ahead of it
+proc take_out {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+# Put delay cells ahead of one endpoint, and return 0 where it is a port
+# Each new cell is tried from the smallest of the cells given up, and the first that lifts hold
+# to the margin is kept; where even the largest falls short, it is kept and another cell goes
+# ahead of the pin, up to most_cells. A cell that takes setup below its margin is taken out
+# again, and the endpoint is reported as bound by setup.
+proc repair_hold_at {name margin setup_margin cells most_cells stage} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set pin [get_pins $name]
+  if {[llength $pin] == 0} {
+    puts "$stage: $name is a port, left as it is"
+    return 0
+  }
+  set hold [end_slack $pin min]
+  set setup [end_slack $pin max]
+  set start $hold
+  set added {}
+  set reason "met"
+  set dbu [$block getDbUnitsPerMicron]
+  set location [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+  set x [expr {[lindex $location 0] / double($dbu)}]
+  set y [expr {[lindex $location 1] / double($dbu)}]
+  while {$hold < $margin} {
+    if {[llength $added] == $most_cells} {
+      set reason "short after $most_cells cells"
+      break
+    }
+    set inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin -location [list $x $y] \
+      -buffer_name hold_routed -net_name hold_routed_net]
+    set inst [$block findInst [get_full_name $inst]]
+    foreach cell $cells {
+      $inst swapMaster [$db findMaster $cell]
+      set hold [end_slack $pin min]
+      if {$hold >= $margin} {
+        break
+      }
+    }
+    set setup [end_slack $pin max]
+    while {$setup ne "none" && $setup < $setup_margin} {
+      set smaller [lsearch -exact $cells [[$inst getMaster] getName]]
+      if {$smaller == 0} {
+        take_out $inst
+        set inst ""
+        set setup [end_slack $pin max]
+        break
+      }
+      $inst swapMaster [$db findMaster [lindex $cells [expr {$smaller - 1}]]]
+      set setup [end_slack $pin max]
+    }
+    set hold [end_slack $pin min]
+    if {$inst eq ""} {
+      set reason "bound by setup"
+      break
+    }
+    lappend added "[$inst getName] [[$inst getMaster] getName]"
+    if {$setup ne "none" && $setup < $setup_margin + 0.001} {
+      set reason "bound by setup"
+      break
+    }
+  }
+  puts [format "%s: %s hold %.3f -> %.3f ns, setup %s ns, %s; %s" $stage $name $start $hold \
+    [expr {$setup eq "none" ? "none" : [format %.3f $setup]}] \
+    [expr {[llength $added] ? [join $added ", "] : "no cell"}] $reason]
+  return 1
+}
+
+# Place the cells that are not in before and route what changed
+# Every cell that was there stays where it is, and the fill cells make room for the new ones.
+# remove_fillers would take the decap cells out as well, so only FILL_CELLS are removed. They are
+# placed again afterwards, and keep their names wherever their gap did not change.
+proc route_new_cells {before rewired stage drc_report} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set ::all_args [list -output_drc [file join $::env(REPORTS_DIR) $drc_report] -verbose 1]
+  route_again $before $rewired $stage
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$::all_args
+    if {[check_antennas]} {
+      error "$stage: antenna violations remain after the repair's routing"
+    }
+  }
+}
+
+# Report the repaired endpoints and the worst slack of each check
+proc report_repaired {repaired stage} {
+  foreach name $repaired {
+    set pin [get_pins $name]
+    set setup [end_slack $pin max]
+    puts [format "%s: %s on the new wires: hold %.3f ns, setup %s ns" $stage $name \
+      [end_slack $pin min] [expr {$setup eq "none" ? "none" : [format %.3f $setup]}]]
+  }
+  foreach delay {min max} check {hold setup} {
+    set worst [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 \
+      -sort_by_slack]
+    puts [format "%s: worst %s slack %.3f ns at %s" $stage $check \
+      [get_property [lindex $worst 0] slack] [get_full_name [get_property [lindex $worst 0] endpoint]]]
+  }
 }
 
 proc cell_places {} {
