@@ -90,9 +90,25 @@ header, so it is counted once.
 A table write while ``CONTROL.RUN`` is 1, or while the engine still finishes the passes that
 were waiting when ``RUN`` was cleared (``STATUS`` bit 0), is well formed but discarded, and
 increments ``TABLE_DISCARDS``. A pass therefore never sees the table change under it. A table
-write while a BIST run is in progress (``STATUS`` bit 1) is lost and not counted, because the BIST
-holds the table's port. Wait for ``STATUS`` bits 0 and 1 to read 0 before a table load. Table
-writes take effect in the order of their end words.
+write that reaches the table's port while a BIST run holds it (``STATUS`` bit 1) is discarded and
+counted as well, and no write is made to the table during a run. ``TABLE_DISCARDS`` therefore
+counts exactly the well-formed table writes that do not take effect. Wait for ``STATUS`` bits 0 and
+1 to read 0 before a table load. Table writes take effect in the order of their end words.
+
+The core takes at most one bus word per clk cycle. A table write whose end word it takes in cycle
+E is handled by the first of these rules that applies:
+
+1. ``RUN`` is 1 or the engine is busy in cycle E. The write is discarded and counted at the end of
+   cycle E.
+2. A BIST run holds the table's port in cycle E + 1. The write is discarded and counted at the end
+   of cycle E + 1.
+3. The write takes effect in cycle E + 1.
+
+Let R be the first clk cycle of a BIST run in which ``STATUS`` bit 1 is 1, and F the first cycle
+after it in which the bit is 0 again. Rule 2 then applies to the end words taken in cycles R - 1 to
+F - 2. A write whose end word is taken in cycle R - 2 or earlier, or in cycle F - 1 or later, takes
+effect unless rule 1 applies. The start of the run clears ``RUN`` at the end of cycle R, so when
+``RUN`` was 1, the writes with end words up to cycle R fall under rule 1.
 
 Writes to a read-only or unmapped address, and readbacks of an unmapped address, are well formed.
 A write there does nothing. A readback there returns 0.
@@ -116,7 +132,8 @@ Address  Name              Access Reset    Function
 0x21     LOST_HOPS         RO     0        Hops lost by every channel
 0x22     RESTARTS          RO     0        Restart records issued
 0x23     MALFORMED         RO     0        Malformed packets
-0x24     TABLE_DISCARDS    RO     0        Table writes discarded while running
+0x24     TABLE_DISCARDS    RO     0        Table writes discarded while running or refused by a
+                                           BIST run (see Configuration packets)
 0x25     RECORD_DROPS      RO     0        Records dropped because their source or the queue was full
 0x26     DETECTIONS        RO     0        Detection records issued
 ======== ================= ====== ======== =========================================================
@@ -253,6 +270,12 @@ hop count, so the time base runs on, and the hop count also counts lost pairs.
 The new window holds the pairs that complete after the restart. After a lost hop these are the
 pairs that follow the lost one. After a restart of all channels they are the pairs whose odd
 sample arrives after the end word of the write that set ``RUN``, or after the link left reset.
+
+The rule for a lost hop holds for any sample clock up to 47.2 MHz, two fifths of the core clock.
+The lost pair's hop is refused four clk cycles after that pair leaves the pass setup, and a later
+pair of the channel that leaves the pass setup in that cycle or after it is the first of the new
+window. Up to that sample clock, two pairs of one channel leave the pass setup at least four clk
+cycles apart, since their odd samples are at least two bus words apart.
 
 A pass of the channel that started before the restart still completes, and its peak reaches the
 tracker before the restart sets it to ARMED. Only a link reset or a BIST run aborts a pass.
@@ -434,13 +457,15 @@ clk cycles after the core leaves reset and empties the report queue, which drops
 record (``RESTARTS`` still counts it). A host that boots inside the run sees the following:
 
 * Register writes and readbacks are served, and the readback records wait for the end of the run.
-* Table writes are lost, because the BIST holds the table's port, and are not counted in
-  ``TABLE_DISCARDS``.
+* Table writes do not reach the table, because the BIST holds its port. Each of them is discarded
+  and counted in ``TABLE_DISCARDS``, which the release of ``rst_n`` left at 0.
 * A write of ``RUN`` from 0 to 1 takes effect, and its cause-3 record waits for the end of the
   run. The engine then runs on the table that the run left.
 
 Read ``STATUS`` after every release of ``rst_n``, before the table load. Its readback record
-arrives only after a run started by the release has ended, and then shows bit 1 set.
+arrives only after a run started by the release has ended, and then shows bit 1 set. Read
+``TABLE_DISCARDS`` after the table load too. If it has grown during the load, some of the load's
+writes did not take effect, and you must load the table again once ``STATUS`` bits 0 and 1 read 0.
 
 Scan test
 ---------
@@ -497,6 +522,8 @@ Resource                          Outcome
 ================================= =============================================================
 Table port                        BIST, then table writes, then chirp reads, then twiddle reads.
                                   A cycle taken from the twiddle reads leaves a gap in the pass.
+                                  A table write refused by the BIST is discarded and counted
+                                  (rule 2 of Configuration packets).
 Report queue port                 A write wins over the framer's read, which waits a cycle.
 Report queue entries              Fixed order of sources, one write per cycle (see Records).
 Ready queue of the scheduler      Hops are passed in the order in which they became ready.
@@ -510,8 +537,20 @@ Bin strips                        Port A reads and port B writes of one pass nev
                                   channel's next pass starts at least 64 cycles later.
 Register write and readback       Served in packet order, so a readback after a write returns
                                   the new value.
+Table write and readback          A readback of ``TABLE_DISCARDS`` whose packet follows a table
+                                  write counts that write if it was discarded. The count is
+                                  final at the end of cycle E + 1 (see Configuration packets),
+                                  and the readback's end word comes at least two words after the
+                                  write's, so the core takes it in cycle E + 2 or later.
 Sample and a write of RUN         A sample that arrives before the header of a CONTROL write that
                                   changes ``RUN`` is taken with the old value, and one after its
                                   end word with the new value. A sample placed between the words
                                   of that packet may be taken with either.
 ================================= =============================================================
+
+Release differences
+-------------------
+
+This page specifies release 1.2. Release 1.1 differs from it in one behaviour. A table write that
+a BIST run refused at the table's port (rule 2 of Configuration packets) was lost and not counted
+in ``TABLE_DISCARDS``, so that release counted only the writes discarded while the engine was busy.

@@ -148,7 +148,8 @@ smp_link
 cfg_decoder
   word_valid, word_tag, word_data (tags 12 to 14 are used); link_hold (1 while the core side of the
   link is in reset: aborts and counts an open packet); bist_start (pulse, clears RUN);
-  engine_running, bist_running, queue_full (for STATUS); lost_valid, lost_channel[3:0],
+  engine_running, bist_running, queue_full (for STATUS, and bist_running also for the discard
+  count); lost_valid, lost_channel[3:0],
   lost_hop[19:0] (from the scheduler); det_valid (a detection record was issued); record_drop (from
   the framer) -> run, decay[14:0], threshold[12*16], table_wr_valid, table_wr_addr[8:0],
   table_wr_data[31:0], table_discard (pulse), restart_all (one-cycle pulse on RUN rising and on a
@@ -158,6 +159,16 @@ cfg_decoder
   which the core reset ends gives no restart, so rst_n alone issues cause 0 only. The restart record
   of cause 0 is issued in the first cycle after reset, and that of a lost hop one cycle after the
   lost-hop record.
+
+  In release 1.2 ``TABLE_DISCARDS`` counts two events. A table write whose end word comes while
+  ``run`` or ``engine_running`` is 1 is counted in the end word's cycle and never issued. Any other
+  table write is issued on ``table_wr_valid`` in the next cycle, and when ``bist_running`` (which is
+  ``bist_active``) is 1 in that cycle, the arbiter in table_mem refuses it and the counter takes it
+  in the same cycle (``table_refused``). The status counters' gate opens on ``do_table_write``, in
+  the end word's cycle, a cycle before the arbiter decides. ``table_refused`` is therefore a term
+  of its own in ``status_enable``. The end words of two table writes are at least four words
+  apart, so the two events never fall in one cycle and the counter takes at most one increment a
+  cycle. The ``table_discard`` pulse still marks the first event only, and has no load.
 
 chirp_gen
   Sample words (tags 0 to 11) with ``accept`` (0 while BIST runs or the link is held) -> a chirp
@@ -185,6 +196,26 @@ delay_line
   pair that leaves the setup queue in that cycle or later counts as the first of the new window, so
   its oldest pair is taken as zero. ``restart_all`` and ``link_hold`` also drop every held even
   sample, and a pair whose even sample was dropped advances the hop count but is not queued.
+
+  Two pairs of one channel leave the setup queue at least four cycles apart for any ``smp_clk`` up
+  to 47.2 MHz (2/5 of ``clk``). This closes the lost-hop window. When the pair that leaves in cycle
+  P is lost, its hop is refused in cycle P + 4, so a pair of its channel would keep the old fill
+  only by leaving in cycle P + 2 or P + 3. The spacing follows from three facts:
+
+  * The next pair of a channel completes with an odd sample at least two bus words later, one word
+    per ``smp_clk`` cycle. At 40 MHz that is 50 ns, or 5.9 cycles, so smp_link's pointer
+    synchronizer presents the two words at least five cycles apart, and a late resolution of the
+    first word's pointer step brings them one cycle closer at most.
+  * From smp_link to the push, a sample that forms a hop takes a fixed number of cycles. Its chirp
+    read is granted at once, because no table write is issued while ``run`` is 1 and no sample is
+    taken while the BIST holds the table's port.
+  * The queue pops a pair in the cycle after its push unless a pop took the cycle before. Pops take
+    two cycles, and words come at least two cycles apart unless a late resolution brings one a
+    cycle closer. A pop therefore waits only when the word before its pair came late, and the
+    pair's own word is then on time, so the queue never adds its cycle to the synchronizer's.
+
+  The minimum spacing is therefore floor(2 f_clk / f_smp) - 1 cycles, which is 4 or more while f_smp
+  is at most 2 f_clk / 5. With no late resolution it is 5 cycles at 40 MHz.
 
 hop_sched
   The ready queue (up to 12 hops, FIFO order), lost-hop detection and restart, per-channel

@@ -258,6 +258,7 @@ class Courser:
             REG_DETECTIONS: 0,
         }
         self.packet_open = False
+        self.table_held = False
         self.channels = [Channel(c) for c in range(CHANNELS)]
         self.restart_all(CAUSE_CORE_RESET)
 
@@ -346,6 +347,12 @@ class Courser:
 
     # Registers and table
 
+    def hold_table(self, held=True):
+        # The model has no cycles, so the caller marks the table writes that meet a BIST run. In the
+        # chip these are the writes whose end words come from one clk cycle before STATUS bit 1
+        # rises to two cycles before it falls.
+        self.table_held = held
+
     def write_register(self, address, value):
         if address == REG_CONTROL:
             run = value & 1
@@ -372,7 +379,7 @@ class Courser:
         return self.counters.get(address, 0)
 
     def write_table(self, address, word):
-        if self.run:
+        if self.run or self.table_held:
             self.count(REG_TABLE_DISCARDS)
             return
         self.table[address] = word

@@ -374,6 +374,35 @@ def test_packets_and_registers():
     assert model.table[5] == cm.table_words()[5]
 
 
+def test_table_writes_refused_by_bist():
+    words = cm.table_words()
+    model = cm.Courser()
+
+    def discards_after(packet):
+        records = model.feed(packet + cm.readback(cm.REG_TABLE_DISCARDS))
+        return cm.decode_record(records[-1])["value"]
+
+    # A host that boots inside a BIST run loses its writes, and each one is counted
+    model.hold_table()
+    initial = list(model.table)
+    assert discards_after(cm.table_write(0, words[0])) == 1
+    assert discards_after(cm.table_write(300, words[300])) == 2
+    assert model.table == initial
+
+    # The first write after the run takes effect and is not counted
+    model.hold_table(False)
+    assert discards_after(cm.table_write(300, words[300])) == 2
+    assert model.table[300] == words[300] and model.table[0] == initial[0]
+
+    # A write while RUN is 1 is discarded, inside a run or not, and counted once
+    model.feed(cm.register_write(cm.REG_CONTROL, 1))
+    assert discards_after(cm.table_write(1, words[1])) == 3
+    model.hold_table()
+    assert discards_after(cm.table_write(2, words[2])) == 4
+    assert model.table[1:3] == initial[1:3]
+    print(f"bist: {model.counters[cm.REG_TABLE_DISCARDS]} table writes discarded, word 300 written")
+
+
 # Generated cases
 
 def test_cases_are_current(tmp_path):
