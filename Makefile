@@ -149,6 +149,54 @@ equiv-release-fails: $(RELEASE_NETLIST)
 		|| { tail -8 $(RELEASE_FAILS_DIR)/run.log; echo "equiv-release-fails: the proof did not find the missing term" >&2; false; }
 	@echo "equiv-release-fails: the proof found the missing term: $$(grep 'first difference' $(RELEASE_FAILS_DIR)/run.log)"
 
+# ECO of release 1.2
+# The patches in eco/ are applied in the order of their names to a copy of the RTL, the testbench
+# and design.json, and the copy is synthesized by the same script as the release.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/courser_chip.v
+ECO_CONFIG := signoff/courser_chip_eco.toml
+ECO_SOURCES := design.json $(RTL) $(wildcard tb/*.sv tb/*.svh tb/*/*.sv tb/*/*.svh) $(ECO_PATCHES) \
+	scripts/eco_design.py
+
+.PHONY: eco-sources eco-synth eco-early
+
+$(ECO_DIR)/sources.sha256: $(ECO_SOURCES)
+	$(call stamp,)
+
+$(ECO_DESIGN): $(ECO_DIR)/sources.sha256
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch -p1 -s -N -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	find $(ECO_SRC) -name '*.orig' -delete
+	python3 scripts/eco_design.py $(ECO_SRC)
+
+eco-sources: $(ECO_DESIGN)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) $(SDC) tools/synth.tcl tools/tools.mk
+	$(call stamp,LANES=$(LANES))
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	@echo "synth: patched RTL, LANES=$(LANES)"
+	$(call synth_run,$(LANES),$(ECO_SYNTH_DIR),$(addprefix $(ECO_SRC)/,$(RTL)))
+	@grep -h '^cells\|^area\|^worst slack' $(ECO_SYNTH_DIR)/results.txt
+
+eco-synth: $(ECO_NETLIST)
+
+# Constraints and structure of the patched netlist before layout
+eco-early: $(ECO_NETLIST)
+	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_NETLIST) --out $(ECO_SYNTH_DIR)/early
+
+ifneq ($(wildcard flow/flow.mk),)
+include flow/eco.mk
+endif
+
 # Constraints and taps on the placed layout
 early-placed:
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/ci/early_placed
