@@ -443,3 +443,102 @@ load instruction BIST_CTRL (0x8) and shift 1 through Update-DR, wait 30,000 clk 
 BIST_STATUS (0x9), and shift 12 bits until bit 0 (done) reads 1. Bits 11:1 must then be 0. The
 TAP clears BIST_CTRL when done rises, so the sequence leaves no request that a later release of
 ``rst_n`` would start again.
+
+Functional ECO (release 1.2)
+----------------------------
+
+Release 1.2 changes one behaviour of release 1.1, as an ECO on its routed layout. A table write
+that the table's arbiter refuses because a BIST run holds the port was lost in 1.1 without a
+trace. In 1.2 it is counted in ``TABLE_DISCARDS``, so that a host that booted inside a run started
+by the release of ``rst_n`` sees that its table load did not take effect. The interface page
+(Configuration packets, BIST) gives the exact cycles. Nothing else changes: no register is added,
+and the chains, lockup latches, clock tree, pins and floorplan stay as they are.
+
+Start and patch
+~~~~~~~~~~~~~~~
+
+The start is release 1.1's routed database after its hold repair, as make rebuilds it from the
+released RTL, constraints and scripts (routed DEF with SHA-256 prefix 768558b9764c). The RTL and
+testbench are never edited. The ECO's changes are patches in ``eco/``, applied in the order of
+their names to a copy under ``build/eco/src`` by ``make eco-sources``:
+
+======================================== ==============================================================
+Patch                                    Change
+======================================== ==============================================================
+``01-count-refused-table-writes``        ``cfg_decoder`` counts ``table_wr_valid`` during
+                                         ``bist_running`` (the arbiter's refusal, a cycle after the end
+                                         word) and adds that term to the status counters' gate enable
+======================================== ==============================================================
+
+The status counters' gate opens in the cycle of a table write's end word. The refusal is decided a
+cycle later, so the gate enable needs a term of its own for it (rule G1 of the clock gating). The
+patched copy is synthesized by the same script as the release (``make eco-synth``).
+
+The cut
+~~~~~~~
+
+The cut is every register input, macro input pin, pad input and clock gate enable whose function
+differs between release 1.1's synthesized netlist and the patched one, not only the changed
+registers' fan-in. ``flow/eco_cut.py`` finds it by driving the outputs of every register, gate,
+macro and pad of both netlists with the same random values (seven passes of 65,536 patterns, some
+weighted towards 1 or 0 so that the upper bits of counters and wide conditions see both values)
+and comparing all 31,341 such inputs. Simulation can miss a difference, so the cut counts as
+complete only because the sign-off proves the final netlist equal to the patched one.
+
+The cut holds 17 pins:
+
+* the D inputs of ``u_core.u_cfg.table_discards[15:0]``,
+* the enable (GATE) of the status counters' gate ``u_core.u_cfg.u_gate_status``.
+
+No macro input changes: the table's arbiter and the SRAM pins are untouched, and so is every other
+gate enable. The cut's logic is copied from the patched netlist, from the cut pins back to the
+outputs of registers, gates, macros and pads, with new names for its cells and nets. Estimate from
+the patched netlist (``build/eco/cut/cut.txt``, written by ``make eco-cut``):
+
+============================================ ======
+Item                                         Count
+============================================ ======
+Cells added (the copied logic)               138
+Nets added                                   138
+Existing nets that gain a load               88
+Gates left without a load (in 1.1's netlist) 47
+Existing nets that lose a load               26
+Nets touched                                 232
+============================================ ======
+
+The ECO level's goals allow twice the estimate, 276 cells added and 464 nets routed again, and a
+workload power of 70 mW.
+
+Stages
+~~~~~~
+
+``make eco`` runs the stages in a layout variant of its own and saves a database after each, so a
+change restarts at the first stage whose inputs changed:
+
+================= ===================================================================================
+Stage             Work
+================= ===================================================================================
+``eco-cut``       Find the cut and write the copied logic (``flow/eco_cut.py``)
+``7_0_start``     Copy release 1.1's hold-repaired database
+``7_1_patch``     Create the copied cells and nets, move each cut pin to its new driver, remove the
+                  gates left without a load (antenna diodes on their nets go with them), and place
+                  each new cell at the mean of its neighbours (``flow/eco_patch.tcl``)
+``7_2_route``     Remove the fill cells, lock every start cell, legalize the new cells, route the
+                  touched nets incrementally, fill the rows again and repair antennas
+                  (``flow/eco_route.tcl``)
+``7_3_repair``    Extract the wires and put delay cells ahead of every hold endpoint below
+                  ``ROUTED_HOLD_MARGIN`` that a path through a new cell reaches, as the hold repair
+                  of release 1.1 does (``flow/eco_repair.tcl``)
+``eco``           Write the final DEF, netlist and SDC, and the GDS with seal ring and fill, into
+                  ``build/eco/final``
+================= ===================================================================================
+
+Frozen design
+~~~~~~~~~~~~~
+
+The ECO's sign-off level, ``courser_chip_eco``, includes the locked limits of ``courser_chip``
+unchanged, names the patched RTL and testbench and the ECO's netlist and layout, and compares the
+layout with release 1.1's routed DEF. Its ``[frozen]`` table keeps the ports, pins, pin order,
+outline, placement and clock tree. Its exceptions are the 47 gates that the patch left without a
+load, each named. The fill cells are taken out around the new cells and placed again, and the
+sign-off does not count them as start cells.
