@@ -13,22 +13,24 @@ DROP_FILLS ?= 2
 DROP_SPEF_typ = $(DROP_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 DROP_SPEF_slow = $(DROP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 DROP_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+DROP_RTL ?= rtl
+DROP_TB ?= tb
 DROP_MODELS = $(DROP_CELLS)/sg13g2_udp.v $(DROP_CELLS)/sg13g2_stdcell.v \
-	$(wildcard tb/models/RM_*.sv tb/models/sram_model.sv tb/models/sg13g2_IOPad*.sv)
-DROP_BENCH := rtl/courser_pkg.sv tb/courser_tb_pkg.sv tb/sample_host.sv tb/report_monitor.sv \
-	tb/jtag_host.sv tb/courser_tb.sv tb/power/bist_dump_tb.sv
+	$(wildcard $(DROP_TB)/models/RM_*.sv $(DROP_TB)/models/sram_model.sv $(DROP_TB)/models/sg13g2_IOPad*.sv)
+DROP_BENCH := $(DROP_RTL)/courser_pkg.sv $(DROP_TB)/courser_tb_pkg.sv $(DROP_TB)/sample_host.sv \
+	$(DROP_TB)/report_monitor.sv $(DROP_TB)/jtag_host.sv $(DROP_TB)/courser_tb.sv $(DROP_TB)/power/bist_dump_tb.sv
 DROP_GROUPS := group1 group2 group3 group4
 
 .PHONY: drop drop-fails current-check current-check-fails
 
 # Dump scan shift with random fill on the routed netlist
 # The chains are filled once to reach random state, and the dump covers DROP_FILLS more fills.
-$(DROP_DIR)/shift/sim.log: $(DROP_NETLIST) tb/scan/scan_tb.sv tb/scan/chain_args.py
+$(DROP_DIR)/shift/sim.log: $(DROP_NETLIST) $(DROP_TB)/scan/scan_tb.sv $(DROP_TB)/scan/chain_args.py
 	@rm -rf $(@D) && mkdir -p $(@D)
 	python3 scripts/check_chains.py --write $(@D)/chains.csv $(DROP_NETLIST) > $(@D)/trace.log 2>&1 \
 		|| { tail -12 $(@D)/trace.log; false; }
-	printf '%s\n' $(DROP_MODELS) $(DROP_NETLIST) tb/scan/scan_tb.sv > $(@D)/files.f
-	plusargs=$$(python3 tb/scan/chain_args.py $(@D)/chains.csv) || exit 1; \
+	printf '%s\n' $(DROP_MODELS) $(DROP_NETLIST) $(DROP_TB)/scan/scan_tb.sv > $(@D)/files.f
+	plusargs=$$(python3 $(DROP_TB)/scan/chain_args.py $(@D)/chains.csv) || exit 1; \
 	taskset -c $(DROP_CPUS) $(call sim_gate_run,$(@D)/files.f,scan_tb) $$plusargs +fills=$(DROP_FILLS) \
 		+dump=$(@D)/shift.vcd > $(@D)/sim.log.new 2>&1 || { tail -20 $(@D)/sim.log.new; false; }
 	grep -q '^SCAN PASS' $(@D)/sim.log.new || { tail -20 $(@D)/sim.log.new; false; }

@@ -94,11 +94,14 @@ check-constraints-fails:
 		echo "check-constraints-fails: the broken constraints passed" >&2; false; fi
 
 # Hold the placed design to the floorplan
+FLOORPLAN_DEF = $(PLACED_DEF)
+FLOORPLAN_DIR = $(FLOW_REPORTS)
+
 check-floorplan:
-	@mkdir -p $(FLOW_REPORTS)
-	CHECK_DEF=$(PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl \
-		> $(FLOW_REPORTS)/check_floorplan.log 2>&1; status=$$?; \
-	grep -v '^\[INFO' $(FLOW_REPORTS)/check_floorplan.log; exit $$status
+	@mkdir -p $(FLOORPLAN_DIR)
+	CHECK_DEF=$(FLOORPLAN_DEF) openroad -no_init -exit scripts/check_floorplan.tcl \
+		> $(FLOORPLAN_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	grep -v '^\[INFO' $(FLOORPLAN_DIR)/check_floorplan.log; exit $$status
 
 # Show the check failing on a macro turned R180
 check-floorplan-fails:

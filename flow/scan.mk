@@ -4,6 +4,9 @@ SCAN_NETLIST = $(dir $(PLACED_DEF))courser_chip.v
 SCAN_REPORT = $(FLOW_REPORTS)/scan_chains.csv
 SCAN_MAP := doc/chain_map.csv
 SCAN_SIM_DIR := build/scan/sim
+SCAN_BENCH = tb
+SCAN_MODELS = $(wildcard $(SCAN_BENCH)/models/RM_*.sv $(SCAN_BENCH)/models/sram_model.sv \
+	$(SCAN_BENCH)/models/sg13g2_IOPad*.sv)
 PDK_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 .PHONY: scan-place chain-map check-chains check-chain-map check-chains-fails scan-sim scan-sim-fails \
@@ -70,9 +73,9 @@ scan-sim:
 	-python3 scripts/check_chains.py --write $(SCAN_SIM_DIR)/chains.csv $(SCAN_NETLIST) \
 		> $(SCAN_SIM_DIR)/trace.log 2>&1
 	printf '%s\n' $(PDK_CELLS)/sg13g2_udp.v $(PDK_CELLS)/sg13g2_stdcell.v \
-		$(wildcard tb/models/RM_*.sv tb/models/sram_model.sv tb/models/sg13g2_IOPad*.sv) $(SCAN_NETLIST) tb/scan/scan_tb.sv \
+		$(SCAN_MODELS) $(SCAN_NETLIST) $(SCAN_BENCH)/scan/scan_tb.sv \
 		> $(SCAN_SIM_DIR)/files.f
-	plusargs=$$(python3 tb/scan/chain_args.py $(SCAN_SIM_DIR)/chains.csv) || exit 1; \
+	plusargs=$$(python3 $(SCAN_BENCH)/scan/chain_args.py $(SCAN_SIM_DIR)/chains.csv) || exit 1; \
 	{ $(call sim_gate_run,$(SCAN_SIM_DIR)/files.f,scan_tb) $$plusargs; echo $$? > $(SCAN_SIM_DIR)/status; } \
 		2>&1 | tee $(SCAN_SIM_DIR)/scan_sim.log | grep -v ': warning: '; \
 	test "$$(cat $(SCAN_SIM_DIR)/status)" = 0 && grep -q '^SCAN PASS' $(SCAN_SIM_DIR)/scan_sim.log
@@ -92,9 +95,12 @@ scan-sim-fails:
 	grep -q 'SCAN FAIL' build/scan/cases/scan_sim.log
 
 # Check and shift the routed netlist
+SCAN_FINAL_NETLIST = $(FLOW_WORK)/final/courser_chip.v
+SCAN_FINAL_DIR = build/scan/final_sim
+
 scan-final:
-	$(MAKE) --no-print-directory check-chains scan-sim SCAN_NETLIST=$(FLOW_WORK)/final/courser_chip.v \
-		SCAN_SIM_DIR=build/scan/final_sim
+	$(MAKE) --no-print-directory check-chains scan-sim SCAN_NETLIST=$(SCAN_FINAL_NETLIST) \
+		SCAN_SIM_DIR=$(SCAN_FINAL_DIR)
 
 # Capture two-pulse patterns in a reference and a netlist under test
 # The placed netlist is the reference, since equivalence was proved on its logic, and the routed
@@ -108,6 +114,36 @@ CAPTURE_PATTERNS = 300
 CAPTURE_SEED = 1
 CAPTURE_THREADS = 4
 
+# Registers whose captured bits may differ, named without the suffix that synthesis appends
+# With none named, every captured bit must match.
+CAPTURE_ALLOW =
+CAPTURE_ALLOWED_DUMP = $(CAPTURE_DIR)/dut/capture_allowed.txt
+
+# Give each allowed register of the netlist under test the reference's captured bit
+# An unknown bit is kept, so that the comparison still fails on it. Each allowed name must stand
+# exactly once in each netlist's chains, or the step fails.
+capture_allow = awk -v allow="$(CAPTURE_ALLOW)" -v masked=$(CAPTURE_ALLOWED_DUMP) ' \
+	BEGIN { count = split(allow, names, " "); for (i = 1; i <= count; i++) wanted[names[i]] = 1 } \
+	FNR == 1 { file++ } \
+	file <= 2 { split($$0, field, ","); name = field[3]; sub(/\$$.*/, "", name); \
+		if (name in wanted) { chain[file, name] = field[1]; position[file, name] = field[2]; found[file, name]++ } \
+		next } \
+	file == 3 { if ($$1 == "unload") reference[$$2, $$3] = $$4; next } \
+	$$1 == "unload" { for (i = 1; i <= count; i++) { name = names[i]; if (chain[2, name] != $$3) continue; \
+		ours = substr($$4, position[2, name], 1); theirs = substr(reference[$$2, chain[1, name]], position[1, name], 1); \
+		if (ours != theirs && ours ~ /[01]/ && theirs ~ /[01]/) { \
+			$$4 = substr($$4, 1, position[2, name] - 1) theirs substr($$4, position[2, name] + 1); \
+			differ[name]++; total++ } } } \
+	{ print > masked } \
+	END { for (i = 1; i <= count; i++) for (side = 1; side <= 2; side++) if (found[side, names[i]] != 1) { \
+			printf "scan_capture: FAIL allowance: %s stands %d times in the %s chains\n", names[i], \
+				found[side, names[i]], side == 1 ? "reference" : "netlist under test"; bad = 1 } \
+		shown = 0; for (name in differ) if (shown++ < 4) printf "scan_capture: allowance: %s differs in %d patterns\n", name, differ[name]; \
+		printf "scan_capture: allowance: %d registers, %d captured bits differ there and take the reference bit\n", count, total; \
+		exit bad }' \
+	$(CAPTURE_DIR)/ref/chains.csv $(CAPTURE_DIR)/dut/chains.csv $(CAPTURE_DIR)/ref/capture.txt \
+	$(CAPTURE_DIR)/dut/capture.txt > $(CAPTURE_DIR)/allow.log; status=$$?; cat $(CAPTURE_DIR)/allow.log; test $$status = 0
+
 scan-capture:
 	@mkdir -p $(CAPTURE_DIR)
 	rm -f $(CAPTURE_DIR)/compare.log
@@ -117,9 +153,10 @@ scan-capture:
 		THREADS=$(CAPTURE_THREADS) & dut=$$!; \
 	wait $$ref; ref_status=$$?; wait $$dut; dut_status=$$?; \
 	test $$ref_status = 0 && test $$dut_status = 0
-	python3 tb/scan/compare_capture.py --patterns $(CAPTURE_PATTERNS) \
+	$(if $(CAPTURE_ALLOW),$(capture_allow))
+	python3 $(SCAN_BENCH)/scan/compare_capture.py --patterns $(CAPTURE_PATTERNS) \
 		--ref $(CAPTURE_DIR)/ref/chains.csv $(CAPTURE_DIR)/ref/capture.txt \
-		--dut $(CAPTURE_DIR)/dut/chains.csv $(CAPTURE_DIR)/dut/capture.txt \
+		--dut $(CAPTURE_DIR)/dut/chains.csv $(if $(CAPTURE_ALLOW),$(CAPTURE_ALLOWED_DUMP),$(CAPTURE_DIR)/dut/capture.txt) \
 		2>&1 | tee $(CAPTURE_DIR)/compare.log
 	grep -q '^CAPTURE PASS' $(CAPTURE_DIR)/compare.log
 
@@ -130,10 +167,10 @@ scan-capture-sim:
 	-python3 scripts/check_chains.py --write $(CAPTURE_DIR)/$(CAPTURE_SIDE)/chains.csv \
 		$(CAPTURE_NETLIST) > $(CAPTURE_DIR)/$(CAPTURE_SIDE)/trace.log 2>&1
 	printf '%s\n' $(PDK_CELLS)/sg13g2_udp.v $(PDK_CELLS)/sg13g2_stdcell.v \
-		$(wildcard tb/models/RM_*.sv tb/models/sram_model.sv tb/models/sg13g2_IOPad*.sv) $(CAPTURE_NETLIST) tb/scan/capture_tb.sv \
+		$(SCAN_MODELS) $(CAPTURE_NETLIST) $(SCAN_BENCH)/scan/capture_tb.sv \
 		> $(CAPTURE_DIR)/$(CAPTURE_SIDE)/files.f
-	chains=$$(python3 tb/scan/chain_args.py $(CAPTURE_DIR)/$(CAPTURE_SIDE)/chains.csv) || exit 1; \
-	periods=$$(tclsh tb/scan/clock_periods.tcl constraints/clocks.sdc) || exit 1; \
+	chains=$$(python3 $(SCAN_BENCH)/scan/chain_args.py $(CAPTURE_DIR)/$(CAPTURE_SIDE)/chains.csv) || exit 1; \
+	periods=$$(tclsh $(SCAN_BENCH)/scan/clock_periods.tcl constraints/clocks.sdc) || exit 1; \
 	{ $(call sim_gate_run,$(CAPTURE_DIR)/$(CAPTURE_SIDE)/files.f,capture_tb) $$chains $$periods \
 		+patterns=$(CAPTURE_PATTERNS) +seed=$(CAPTURE_SEED) +side=$(CAPTURE_SIDE) \
 		+dump=$(CAPTURE_DIR)/$(CAPTURE_SIDE)/capture.txt; \

@@ -6,6 +6,9 @@ TESTER_NETLIST = $(FINAL_DIR)/courser_chip.v
 TESTER_DIR := build/tester
 TESTER_THREADS ?= 2
 TESTER_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+TESTER_BENCH = tb
+TESTER_MODELS = $(wildcard $(TESTER_BENCH)/models/RM_*.sv $(TESTER_BENCH)/models/sram_model.sv \
+	$(TESTER_BENCH)/models/sg13g2_IOPad*.sv)
 
 # Settings of one replay, set by the targets below
 REPLAY_TOP = tap_replay_tb
@@ -42,10 +45,10 @@ tester-replay:
 	test -f $(TESTER_NETLIST)
 	test -f $(REPLAY_SEQUENCE)
 	printf '%s\n' $(TESTER_CELLS)/sg13g2_udp.v $(TESTER_CELLS)/sg13g2_stdcell.v \
-		$(wildcard tb/models/RM_*.sv tb/models/sram_model.sv tb/models/sg13g2_IOPad*.sv) $(TESTER_NETLIST) \
-		tb/tester/$(REPLAY_TOP).sv > $(REPLAY_DIR)/files.f
+		$(TESTER_MODELS) $(TESTER_NETLIST) \
+		$(TESTER_BENCH)/tester/$(REPLAY_TOP).sv > $(REPLAY_DIR)/files.f
 	rm -f $(REPLAY_DIR)/status
-	periods=$$(tclsh tb/scan/clock_periods.tcl constraints/clocks.sdc) || exit 1; \
+	periods=$$(tclsh $(TESTER_BENCH)/scan/clock_periods.tcl constraints/clocks.sdc) || exit 1; \
 	{ $(call sim_gate_run,$(REPLAY_DIR)/files.f,$(REPLAY_TOP)) $$periods +sequence=$(REPLAY_SEQUENCE) \
 		$(REPLAY_ARGS); echo $$? > $(REPLAY_DIR)/status; } 2>&1 | tee $(REPLAY_DIR)/sim.log | grep -v ': warning: '; \
 	test "$$(cat $(REPLAY_DIR)/status)" = 0 && grep -q '^$(REPLAY_VERDICT) PASS' $(REPLAY_DIR)/sim.log

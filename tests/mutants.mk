@@ -1,8 +1,9 @@
 # Proof of the packet checksum survivor
 
 MUTANT_DIR := build/mutants
-MUTANT_SOURCES := rtl/courser_pkg.sv rtl/clock_gate.sv tb/models/sg13g2_slgcp_1.sv rtl/cfg_decoder.sv \
-	tests/mutants/packet_check_miter.sv tests/mutants/packet_check.sby
+MUTANT_RTL ?= rtl
+MUTANT_SOURCES := $(MUTANT_RTL)/courser_pkg.sv $(MUTANT_RTL)/clock_gate.sv tb/models/sg13g2_slgcp_1.sv \
+	$(MUTANT_RTL)/cfg_decoder.sv tests/mutants/packet_check_miter.sv tests/mutants/packet_check.sby
 MUTANT_PATCHES := tests/cases/mutants/packet_check_hold.patch tests/cases/mutants/packet_check_accumulate.patch
 
 .PHONY: mutant-proof mutant-proof-fails
@@ -12,7 +13,7 @@ $(MUTANT_DIR)/inputs.stamp: $(MUTANT_SOURCES) $(MUTANT_PATCHES)
 	rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)
 	cp $(MUTANT_SOURCES) $(MUTANT_DIR)/
 	for name in hold accumulate; do \
-		cp rtl/cfg_decoder.sv $(MUTANT_DIR)/$$name.sv \
+		cp $(MUTANT_RTL)/cfg_decoder.sv $(MUTANT_DIR)/$$name.sv \
 			&& (cd $(MUTANT_DIR) && patch -s $$name.sv) < tests/cases/mutants/packet_check_$$name.patch \
 			&& sed -i 's/^module cfg_decoder$$/module cfg_decoder_mutant/' $(MUTANT_DIR)/$$name.sv \
 			&& grep -q '^module cfg_decoder_mutant$$' $(MUTANT_DIR)/$$name.sv || exit 1; \

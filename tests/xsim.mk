@@ -5,8 +5,11 @@ XSIM_THREADS ?= 2
 XSIM_SEED ?= 1
 XSIM_NETLIST ?= build/flow/final/courser_chip.v
 XSIM_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-XSIM_BENCH := rtl/courser_pkg.sv tb/courser_tb_pkg.sv tb/sample_host.sv tb/report_monitor.sv tb/jtag_host.sv \
-	tb/xsim/xsim_tb.sv
+XSIM_RTL ?= rtl
+XSIM_TB ?= tb
+XSIM_RTL_FILES = $(patsubst rtl/%,$(XSIM_RTL)/%,$(RTL))
+XSIM_BENCH := $(XSIM_RTL)/courser_pkg.sv $(XSIM_TB)/courser_tb_pkg.sv $(XSIM_TB)/sample_host.sv \
+	$(XSIM_TB)/report_monitor.sv $(XSIM_TB)/jtag_host.sv $(XSIM_TB)/xsim/xsim_tb.sv
 
 .PHONY: xsim xsim-final xsim-fails xsim-final-fails
 
@@ -32,13 +35,14 @@ endef
 # Run on the RTL with the SRAM, pad and cell models
 xsim:
 	@mkdir -p $(XSIM_DIR)/rtl
-	printf '%s\n' $(RTL) $(wildcard tb/models/*.sv) $(filter-out rtl/courser_pkg.sv,$(XSIM_BENCH)) \
+	printf '%s\n' $(XSIM_RTL_FILES) $(wildcard $(XSIM_TB)/models/*.sv) $(filter-out $(XSIM_RTL)/courser_pkg.sv,$(XSIM_BENCH)) \
 		> $(XSIM_DIR)/rtl/files.f
 	$(call xsim_run,$(XSIM_DIR)/rtl)
 
 # Run on the routed netlist with the kit's cell models
 xsim_netlist_files = printf '%s\n' $(XSIM_CELLS)/sg13g2_udp.v $(XSIM_CELLS)/sg13g2_stdcell.v \
-	$(wildcard tb/models/RM_*.sv tb/models/sram_model.sv tb/models/sg13g2_IOPad*.sv) $(1) $(XSIM_BENCH) > $(2)/files.f
+	$(wildcard $(XSIM_TB)/models/RM_*.sv $(XSIM_TB)/models/sram_model.sv $(XSIM_TB)/models/sg13g2_IOPad*.sv) \
+	$(1) $(XSIM_BENCH) > $(2)/files.f
 
 xsim-final:
 	@mkdir -p $(XSIM_DIR)/final
@@ -51,7 +55,7 @@ xsim-fails:
 	@mkdir -p $(XSIM_DIR)/fails
 	python3 tb/xsim/drop_reset.py rtl rtl/report_framer.sv rpt_clk $(XSIM_DIR)/fails/report_framer.sv
 	printf '%s\n' $(patsubst rtl/report_framer.sv,$(XSIM_DIR)/fails/report_framer.sv,$(RTL)) \
-		$(wildcard tb/models/*.sv) $(filter-out rtl/courser_pkg.sv,$(XSIM_BENCH)) > $(XSIM_DIR)/fails/files.f
+		$(wildcard tb/models/*.sv) $(filter-out $(XSIM_RTL)/courser_pkg.sv,$(XSIM_BENCH)) > $(XSIM_DIR)/fails/files.f
 	$(call xsim_expect_fail,$(XSIM_DIR)/fails,the run without the divider's reset)
 
 # Show the netlist run failing when the flop behind the rpt_clk pad has its reset tied off
