@@ -162,7 +162,7 @@ ECO_CONFIG := signoff/courser_chip_eco.toml
 ECO_SOURCES := design.json $(RTL) $(wildcard tb/*.sv tb/*.svh tb/*/*.sv tb/*/*.svh) $(ECO_PATCHES) \
 	scripts/eco_design.py
 
-.PHONY: eco-sources eco-synth eco-early
+.PHONY: eco-sources eco-synth eco-early eco-bench
 
 $(ECO_DIR)/sources.sha256: $(ECO_SOURCES)
 	$(call stamp,)
@@ -179,12 +179,16 @@ $(ECO_DESIGN): $(ECO_DIR)/sources.sha256
 
 eco-sources: $(ECO_DESIGN)
 
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) $(SDC) tools/synth.tcl tools/tools.mk
+# The patched RTL files come with the copy, and synthesis hangs on their content.
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+$(ECO_RTL): $(ECO_DESIGN) ;
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk
 	$(call stamp,LANES=$(LANES))
 
 $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 	@echo "synth: patched RTL, LANES=$(LANES)"
-	$(call synth_run,$(LANES),$(ECO_SYNTH_DIR),$(addprefix $(ECO_SRC)/,$(RTL)))
+	$(call synth_run,$(LANES),$(ECO_SYNTH_DIR),$(ECO_RTL))
 	@grep -h '^cells\|^area\|^worst slack' $(ECO_SYNTH_DIR)/results.txt
 
 eco-synth: $(ECO_NETLIST)
@@ -193,8 +197,13 @@ eco-synth: $(ECO_NETLIST)
 eco-early: $(ECO_NETLIST)
 	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_NETLIST) --out $(ECO_SYNTH_DIR)/early
 
+# Testbench of the patched copy
+eco-bench: $(ECO_DESIGN)
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/ci/eco_bench
+
 ifneq ($(wildcard flow/flow.mk),)
 include flow/eco.mk
+include flow/eco_checks.mk
 endif
 
 # Constraints and taps on the placed layout
@@ -206,10 +215,12 @@ early-placed:
 ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory eco-bench
 	$(MAKE) --no-print-directory gating-tests
 	$(MAKE) --no-print-directory gating-tests-fails
 	$(MAKE) --no-print-directory mutant-proof-fails
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory eco-early
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory equiv-fails
@@ -222,24 +233,30 @@ ci:
 	$(MAKE) --no-print-directory scan-sim
 
 # Full sign-off from a clean checkout, through the GDS
-# The project's own checks of the final layout follow, each run even when one before it fails:
-# utilization and floorplan rules, the chains and their shift, the two-pulse capture against the
-# placed netlist, the four-state simulation after reset, the drop in the functional, scan-shift
-# and BIST workloads, the grid's current density, the clock arrivals, the timing of the clock
-# gates' enables, the pinout, the replay of the tester's TAP and scan sequences, and the proof of
-# the packet checksum survivor. The target fails if the sign-off or any of them does.
-# SIGNOFF_FLAGS passes options to the sign-off, such as --record to renew runs/signoff.csv.
+# Both levels are built and signed off: courser_chip is release 1.1 as make rebuilds it, and
+# courser_chip_eco the ECO of release 1.2 on its routed database. The sign-off runs one level at a
+# time. The project's own checks of each final layout follow, each run even when one before it
+# fails: utilization and floorplan rules, the chains and their shift, the two-pulse capture, the
+# four-state simulation after reset, the drop in the functional, scan-shift and BIST workloads,
+# the grid's current density, the clock arrivals, the timing of the clock gates' enables, the
+# pinout, the replay of the tester's TAP and scan sequences, and the proof of the packet checksum
+# survivor. The target fails if either sign-off or any of these checks does.
+# SIGNOFF_FLAGS passes options to the sign-off, such as --release.
 SIGNOFF_OWN_CHECKS := check-floorplan scan-final scan-capture xsim-final drop current-check clock-check \
 	enable-check pinout-check tap-replay scan-replay mutant-proof
 
-signoff: $(NETLIST) gds
+signoff: $(NETLIST) gds $(ECO_NETLIST) eco
 	-$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/courser_chip
+	-$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/courser_chip_eco
 	@failed=""; \
 	$(MAKE) --no-print-directory own-checks || failed=" own-checks"; \
-	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
-		build/signoff/courser_chip/report.json || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks-eco"; \
+	for level in courser_chip courser_chip_eco; do \
+		python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+			build/signoff/$$level/report.json || failed="$$failed sign-off:$$level"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
-	echo "signoff: the sign-off and every own check passed"
+	echo "signoff: both sign-offs and every own check passed"
 
 # Run the own checks of the final layout, after the sign-off has written its parasitics
 # The drop runs its three workloads side by side, since one after another they take half an hour.

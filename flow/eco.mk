@@ -24,12 +24,19 @@ ECO_MAKE = taskset -c $(ROUTE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
 
 # Find the cut and copy its logic from the patched netlist
 # The cut is every register input, macro input and clock gate enable whose function differs
-# between release 1.1's netlist and the patched one.
-$(ECO_CUT_DIR)/patch.txt: $(NETLIST) $(ECO_NETLIST) flow/eco_cut.py
+# between release 1.1's netlist and the patched one. The stamps hash the netlists and the patch,
+# so a new synthesis that writes the same netlist leaves the layout's stages alone.
+$(ECO_CUT_DIR)/inputs.sha256: $(NETLIST) $(ECO_NETLIST) flow/eco_cut.py
+	$(call stamp,)
+
+$(ECO_CUT_DIR)/patch.txt: $(ECO_CUT_DIR)/inputs.sha256
 	@mkdir -p $(@D)
 	python3 flow/eco_cut.py --liberty $(ECO_STD_LIB) --fixed $(ECO_FIXED_LIBS) --old $(NETLIST) \
 		--new $(ECO_NETLIST) --out $(@D) > $(@D)/cut.log 2>&1 || { tail -5 $(@D)/cut.log; false; }
 	@cat $(@D)/cut.txt
+
+$(ECO_CUT_DIR)/patch.sha256: $(ECO_CUT_DIR)/patch.txt
+	$(call stamp,)
 
 eco-cut: $(ECO_CUT_DIR)/patch.txt
 
@@ -42,7 +49,7 @@ $(ECO_RESULTS)/7_0_start.odb: $(ECO_START)/5_4_hold.odb
 	cp $(ECO_START)/1_2_yosys.v $(ECO_START)/1_2_yosys.sdc $(@D)/
 
 # Apply the patch and remove the gates left without a load
-$(ECO_RESULTS)/7_1_patch.odb: $(ECO_RESULTS)/7_0_start.odb $(ECO_CUT_DIR)/patch.txt flow/eco_patch.tcl
+$(ECO_RESULTS)/7_1_patch.odb: $(ECO_RESULTS)/7_0_start.odb $(ECO_CUT_DIR)/patch.sha256 flow/eco_patch.tcl
 	rm -f $@
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=7_1_patch > /dev/null
 	@test -f $@
@@ -67,20 +74,12 @@ $(ECO_RESULTS)/7_3_repair.odb: $(ECO_RESULTS)/7_2_route.odb flow/eco_repair.tcl 
 
 eco-repair: $(ECO_RESULTS)/7_3_repair.odb
 
-# Extract, report and write the ECO's final DEF and netlist
-$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/7_3_repair.odb
-	cp $(ECO_RESULTS)/7_3_repair.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/7_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ECO_MAKE) do-6_final.sdc do-6_report
+# Write the ECO's final views and its GDS with seal ring and fill
+# The base variant's rules serve, with the variant, its last database and the final folder set to
+# the ECO's.
+ECO_FINAL_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) \
+	FINAL_DB=$(ECO_RESULTS)/7_3_repair.odb FINAL_DIR=$(CURDIR)/$(ECO_FINAL)
 
-# Write the ECO's views and its GDS with seal ring and fill
-# The GDS rules of the base variant serve, with the final folder and the variant set to the ECO's;
-# the final DEF is made here, so the nested make must not try to rebuild it from the base flow.
-eco: $(ECO_RESULTS)/6_final.def
-	@mkdir -p $(ECO_FINAL)
-	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/courser_chip.def
-	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/courser_chip.v
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO_FINAL)/courser_chip.sdc
-	$(MAKE) --no-print-directory $(ECO_FINAL)/courser_chip.gds FLOW_VARIANT=$(ECO_VARIANT) \
-		FINAL_DIR=$(ECO_FINAL) -o $(ECO_RESULTS)/6_final.def
+eco: $(ECO_RESULTS)/7_3_repair.odb
+	$(ECO_FINAL_MAKE) route $(CURDIR)/$(ECO_FINAL)/courser_chip.gds
 	@echo "eco: $(ECO_FINAL)/courser_chip.def and .gds written"

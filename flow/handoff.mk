@@ -1,8 +1,11 @@
 # Courser-CSD hand-off views
 
+# The views of release 1.2 come from the ECO's final layout; HANDOFF_FINAL=$(FINAL_DIR) gives
+# release 1.1's.
+HANDOFF_FINAL ?= $(CURDIR)/build/eco/final
 HANDOFF_DIR := $(CURDIR)/build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_DEF := $(FINAL_DIR)/courser_chip.def
+HANDOFF_DEF := $(HANDOFF_FINAL)/courser_chip.def
 HANDOFF_CPUS ?= 12-14
 HANDOFF_THREADS ?= 3
 HANDOFF_MODES := func shift capture bist
@@ -43,28 +46,28 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/courser_chip.gds $(HANDOFF_DIR)/courser_chip.v \
 
 # Refuse a GDS that is older than the routed DEF, since make gds has not followed make route then
 handoff: handoff-views
-	@test $(FINAL_DIR)/courser_chip.gds -nt $(FINAL_DIR)/courser_chip.def \
+	@test $(HANDOFF_FINAL)/courser_chip.gds -nt $(HANDOFF_FINAL)/courser_chip.def \
 		|| { echo "handoff: FAIL the GDS is older than the routed DEF" >&2; false; }
 	$(MAKE) --no-print-directory handoff-check
 
 handoff-views: $(HANDOFF_VIEWS)
 
 # Hash the routed results
-# The hand-off takes the layout as make route and make gds left it and never rebuilds it, so the
+# The hand-off takes the layout as make route and make gds, or make eco, left it and never rebuilds it, so the
 # stages below hang on these hashes rather than on the layout's own rules.
 .PHONY: handoff-force
 handoff-force:
 
 $(HANDOFF_WORK)/%.sha256: handoff-force
 	@mkdir -p $(@D)
-	@test -f $(FINAL_DIR)/courser_chip.$* || { echo "handoff: $(FINAL_DIR)/courser_chip.$* is missing" >&2; false; }
-	@sha256sum $(FINAL_DIR)/courser_chip.$* > $@.new
+	@test -f $(HANDOFF_FINAL)/courser_chip.$* || { echo "handoff: $(HANDOFF_FINAL)/courser_chip.$* is missing" >&2; false; }
+	@sha256sum $(HANDOFF_FINAL)/courser_chip.$* > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Copy the layout
 $(HANDOFF_DIR)/courser_chip.gds: $(HANDOFF_WORK)/gds.sha256
 	@mkdir -p $(@D)
-	cp $(FINAL_DIR)/courser_chip.gds $@
+	cp $(HANDOFF_FINAL)/courser_chip.gds $@
 
 # Write the netlists and the abstract from the routed chip
 $(HANDOFF_DIR)/courser_chip.v $(HANDOFF_DIR)/courser_chip_pwr.v $(HANDOFF_DIR)/courser_chip.lef &: \

@@ -90,8 +90,11 @@ hold: $(FLOW_RESULTS)/5_4_hold.odb
 
 # Extract, report and write the final DEF and netlist
 # The flow's metal fill is not used, so the repaired database stands for its result.
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_4_hold.odb
-	cp $(FLOW_RESULTS)/5_4_hold.odb $(FLOW_RESULTS)/6_1_fill.odb
+# FINAL_DB is the variant's last database: the hold repair's here, the ECO's last stage there.
+FINAL_DB ?= $(FLOW_RESULTS)/5_4_hold.odb
+
+$(FLOW_RESULTS)/6_final.def: $(FINAL_DB)
+	cp $(FINAL_DB) $(FLOW_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	$(ROUTE_MAKE) do-6_final.sdc do-6_report
 
@@ -158,6 +161,7 @@ units-picture:
 # Check the clock arrivals of the routed chip on the sign-off's slow-corner parasitics
 # The plan's window for the SRAMs' lead is checked, and insertion delay and skew are reported.
 CLOCK_CHECK_DIR = build/clock_check
+CLOCK_DEF = $(FINAL_DIR)/courser_chip.def
 CLOCK_SPEF = build/signoff/courser_chip/parasitics/slow_1p08V_125C.spef
 SRAM_LEAD_MIN = 0.3
 SRAM_LEAD_MAX = 0.5
@@ -165,7 +169,7 @@ SRAM_LEAD_MAX = 0.5
 clock-check:
 	@mkdir -p $(CLOCK_CHECK_DIR)
 	@test -f $(CLOCK_SPEF) || { echo "clock-check: $(CLOCK_SPEF) is missing, run the sign-off first" >&2; false; }
-	CLOCK_LEFS="$(HANDOFF_LEFS)" CLOCK_DEF=$(FINAL_DIR)/courser_chip.def \
+	CLOCK_LEFS="$(HANDOFF_LEFS)" CLOCK_DEF=$(CLOCK_DEF) \
 		CLOCK_LIBS="$(HANDOFF_LIBS_slow_1p08V_125C)" CLOCK_SPEF=$(CLOCK_SPEF) \
 		SIGNOFF_MODE=func CLOCK_SDC=constraints/courser_chip.sdc CLOCK_REPORT=$(CLOCK_CHECK_DIR)/arrivals.rpt \
 		SRAM_LEAD_MIN=$(SRAM_LEAD_MIN) SRAM_LEAD_MAX=$(SRAM_LEAD_MAX) \
@@ -178,6 +182,7 @@ clock-check:
 # Each mode is read at the slow and the fast corner in a session of its own, and the check fails on
 # a missing report as on negative slack.
 ENABLE_CHECK_DIR = build/enable_check
+ENABLE_DEF = $(FINAL_DIR)/courser_chip.def
 ENABLE_SPEF_DIR = build/signoff/courser_chip/parasitics
 ENABLE_MODES := func shift capture bist
 ENABLE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
@@ -186,7 +191,7 @@ ENABLE_REPORTS = $(foreach mode,$(ENABLE_MODES),$(foreach corner,$(ENABLE_CORNER
 
 # $(1) is the mode and $(2) the corner.
 enable_run = echo "enable-check: $(1) at $(2)"; \
-	ENABLE_LEFS="$(HANDOFF_LEFS)" ENABLE_DEF=$(FINAL_DIR)/courser_chip.def ENABLE_LIBS="$(HANDOFF_LIBS_$(2))" \
+	ENABLE_LEFS="$(HANDOFF_LEFS)" ENABLE_DEF=$(ENABLE_DEF) ENABLE_LIBS="$(HANDOFF_LIBS_$(2))" \
 	ENABLE_SPEF=$(ENABLE_SPEF_DIR)/$(2).spef ENABLE_CORNER=$(2) SIGNOFF_MODE=$(1) ENABLE_SDC=$(ENABLE_SDC) \
 	ENABLE_REPORT=$(ENABLE_CHECK_DIR)/$(1)_$(2).rpt \
 	taskset -c $(HANDOFF_CPUS) $(OPENROAD_EXE) -threads $(HANDOFF_THREADS) -exit flow/enable_check.tcl \
