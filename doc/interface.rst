@@ -108,7 +108,17 @@ Let R be the first clk cycle of a BIST run in which ``STATUS`` bit 1 is 1, and F
 after it in which the bit is 0 again. Rule 2 then applies to the end words taken in cycles R - 1 to
 F - 2. A write whose end word is taken in cycle R - 2 or earlier, or in cycle F - 1 or later, takes
 effect unless rule 1 applies. The start of the run clears ``RUN`` at the end of cycle R, so when
-``RUN`` was 1, the writes with end words up to cycle R fall under rule 1.
+``RUN`` was 1, the writes with end words up to cycle R fall under rule 1. A pass or a waiting hop
+in cycle R keeps ``STATUS`` bit 0 at 1 in cycle R + 1 as well, so an end word taken then also falls
+under rule 1 and is counted at the end of cycle R + 1.
+
+At the pins, the cycle in which the core takes a word is known only to within the sample link's
+synchronizer, and the start of a run only to within the BIST_CTRL synchronizer, so a test at the
+pins cannot aim an end word at one of these cycles. It can hold the chip to the rules' outcome:
+every well-formed table write either takes effect or is counted in ``TABLE_DISCARDS``, never both
+and never neither, with one exception under Resets. Inside the core, ``do_table_write`` in the
+configuration unit, ``bist_active`` in the BIST controller and ``write_go`` in the table mark
+cycle E, the cycles R to F - 1 and a write that takes effect.
 
 Writes to a read-only or unmapped address, and readbacks of an unmapped address, are well formed.
 A write there does nothing. A readback there returns 0.
@@ -361,7 +371,10 @@ trst_n     1 tck period (100 ns)      Resets the TAP to Test-Logic-Reset with ID
                                       The BIST engine, its results and the core are unaffected.
 ========== ========================== =========================================================
 
-No port accepts a word while the logic behind it is in reset. After ``rst_n`` or ``smp_rst_n``
+No port accepts a word while the logic behind it is in reset. A table write whose end word is
+taken in the clk cycle before ``rst_n`` falls may or may not take effect, and it is not counted,
+since ``rst_n`` clears ``TABLE_DISCARDS``. The table keeps its contents through ``rst_n``, so
+load such a word again. After ``rst_n`` or ``smp_rst_n``
 rises, the sample bus accepts words from the 4th rising edge of ``smp_clk``. Words before that
 are dropped. The core needs no clearing time after reset: every channel starts with an empty
 window, and no memory content is used before it is written. ``trst_n`` must be released with
@@ -456,7 +469,9 @@ of ``rst_n``, and so does a request that is set while ``rst_n`` is low. Such a r
 clk cycles after the core leaves reset and empties the report queue, which drops the cause-0
 record (``RESTARTS`` still counts it). A host that boots inside the run sees the following:
 
-* Register writes and readbacks are served, and the readback records wait for the end of the run.
+* Register writes and readbacks are served. The first readback record waits in its source for
+  the end of the run, and every later readback record is dropped and counted in
+  ``RECORD_DROPS``, since its source still holds one (see Records).
 * Table writes do not reach the table, because the BIST holds its port. Each of them is discarded
   and counted in ``TABLE_DISCARDS``, which the release of ``rst_n`` left at 0.
 * A write of ``RUN`` from 0 to 1 takes effect, and its cause-3 record waits for the end of the
@@ -464,8 +479,10 @@ record (``RESTARTS`` still counts it). A host that boots inside the run sees the
 
 Read ``STATUS`` after every release of ``rst_n``, before the table load. Its readback record
 arrives only after a run started by the release has ended, and then shows bit 1 set. Read
-``TABLE_DISCARDS`` after the table load too. If it has grown during the load, some of the load's
-writes did not take effect, and you must load the table again once ``STATUS`` bits 0 and 1 read 0.
+``TABLE_DISCARDS`` after the table load too, but send that readback only once the ``STATUS``
+record has arrived, or it is dropped while the ``STATUS`` record waits. The count holds until
+``rst_n``, so it is still exact then. If it is not 0, some of the load's writes did not take
+effect, and you must load the table again once ``STATUS`` bits 0 and 1 read 0.
 
 Scan test
 ---------

@@ -471,7 +471,8 @@ Patch                                    Change
 ======================================== ==============================================================
 
 The status counters' gate opens in the cycle of a table write's end word. The refusal is decided a
-cycle later, so the gate enable needs a term of its own for it (rule G1 of the clock gating). The
+cycle later, so the gate enable needs a term of its own for it, since a gate's enable is the OR of
+every load condition of its group (Clock gating, Enables). The
 patched copy is synthesized by the same script as the release (``make eco-synth``).
 
 The cut
@@ -526,9 +527,10 @@ Stage             Work
 ``7_2_route``     Remove the fill cells, lock every start cell, legalize the new cells, route the
                   touched nets incrementally, fill the rows again and repair antennas
                   (``flow/eco_route.tcl``)
-``7_3_repair``    Extract the wires and put delay cells ahead of every hold endpoint below
-                  ``ROUTED_HOLD_MARGIN`` that a path through a new cell reaches, as the hold repair
-                  of release 1.1 does (``flow/eco_repair.tcl``)
+``7_3_repair``    Extract the wires, report every endpoint below the setup or hold margin whose
+                  worst path passes a new cell or a net of one, and put delay cells ahead of such
+                  hold endpoints below ``ROUTED_HOLD_MARGIN``, as the hold repair of release 1.1
+                  does (``flow/eco_repair.tcl``)
 ``eco``           Write the final DEF, netlist and SDC, and the GDS with seal ring and fill, into
                   ``build/eco/final``
 ================= ===================================================================================
