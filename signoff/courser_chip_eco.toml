@@ -139,6 +139,11 @@ reason = "synthesis joins each channel's pair parity with bit 0 of its equal fre
 patch = "tests/cases/faults/eco_table_shift_write.patch"
 fails = "bench:run/test=jtag"
 
+# The status counters' gate must open for a table write that the BIST refuses
+[[fault]]
+patch = "tests/cases/faults/eco_status_gate_term.patch"
+fails = "bench:run/test=bist"
+
 # Workload power at the typical corner, with the clock gates in
 [[goal]]
 figure = "power_mw"
