@@ -235,8 +235,8 @@ ci:
 # Full sign-off from a clean checkout, through the GDS
 # Both levels are built and signed off: courser_chip is release 1.1 as make rebuilds it, and
 # courser_chip_eco the ECO of release 1.2 on its routed database. The sign-off runs one level at a
-# time. The project's own checks of each final layout follow, each run even when one before it
-# fails: utilization and floorplan rules, the chains and their shift, the two-pulse capture, the
+# time, and the own checks of release 1.1's layout run beside the ECO's sign-off. The project's
+# own checks of each final layout run even when one before them fails: utilization and floorplan rules, the chains and their shift, the two-pulse capture, the
 # four-state simulation after reset, the drop in the functional, scan-shift and BIST workloads,
 # the grid's current density, the clock arrivals, the timing of the clock gates' enables, the
 # pinout, the replay of the tester's TAP and scan sequences, and the proof of the packet checksum
@@ -247,9 +247,11 @@ SIGNOFF_OWN_CHECKS := check-floorplan scan-final scan-capture xsim-final drop cu
 
 signoff: $(NETLIST) gds $(ECO_NETLIST) eco
 	-$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/courser_chip
-	-$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/courser_chip_eco
 	@failed=""; \
-	$(MAKE) --no-print-directory own-checks || failed=" own-checks"; \
+	$(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 & own=$$!; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/courser_chip_eco; \
+	wait $$own || failed=" own-checks"; \
+	cat build/signoff/own_checks.log; \
 	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks-eco"; \
 	for level in courser_chip courser_chip_eco; do \
 		python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \

@@ -492,23 +492,31 @@ The cut holds 17 pins:
 * the enable (GATE) of the status counters' gate ``u_core.u_cfg.u_gate_status``.
 
 No macro input changes: the table's arbiter and the SRAM pins are untouched, and so is every other
-gate enable. The cut's logic is copied from the patched netlist, from the cut pins back to the
-outputs of registers, gates, macros and pads, with new names for its cells and nets. Estimate from
-the patched netlist (``build/eco/cut/cut.txt``, written by ``make eco-cut``):
+gate enable. The cut's logic is taken from the patched netlist, from the cut pins back to the
+outputs of registers, gates, macros and pads. A gate of that logic whose master and inputs equal
+those of a gate of release 1.1's netlist is not copied, and its loads go to that gate's output in
+the layout instead, provided the layout still holds the gate and its output there computes the
+same function on the random patterns (the flow's repairs move loads between equal buffers and
+inverters, so a name alone does not tell). The other gates are copied with new names for their
+cells and nets. The first estimate, from the copy of the whole cone, gave the goals. The cut as it
+stands (``build/eco/cut/cut.txt``, written by ``make eco-cut``) reuses 30 of the cone's 138 gates:
 
-============================================ ======
-Item                                         Count
-============================================ ======
-Cells added (the copied logic)               138
-Nets added                                   138
-Existing nets that gain a load               88
-Gates left without a load (in 1.1's netlist) 47
-Existing nets that lose a load               26
-Nets touched                                 232
-============================================ ======
+============================================ ============== ==========
+Item                                         First estimate Cut
+============================================ ============== ==========
+Cells added (the copied logic)               138            108
+Nets added                                   138            108
+Existing nets that gain a load               88             118
+Gates left without a load (in 1.1's netlist) 47             47
+Existing nets that lose a load               26             26
+Nets touched                                 232            232
+============================================ ============== ==========
 
-The ECO level's goals allow twice the estimate, 276 cells added and 464 nets routed again, and a
-workload power of 70 mW.
+The ECO level's goals allow twice the first estimate, 276 cells added and 464 nets routed again,
+and a workload power of 70 mW. The first layout copied the whole cone, and its sign-off timing
+read the recovery of the core reset's pins 0.130 ns short, because the copy of the reset's
+test-mode multiplexer put a long new wire on the synchronizer's output. Reuse followed from that
+(``runs/eco.rst``).
 
 Stages
 ~~~~~~
@@ -519,7 +527,8 @@ change restarts at the first stage whose inputs changed:
 ================= ===================================================================================
 Stage             Work
 ================= ===================================================================================
-``eco-cut``       Find the cut and write the copied logic (``flow/eco_cut.py``)
+``eco-cut``       Find the cut and write the logic to copy and the gates to reuse
+                  (``flow/eco_cut.py``)
 ``7_0_start``     Copy release 1.1's hold-repaired database
 ``7_1_patch``     Create the copied cells and nets, move each cut pin to its new driver, remove the
                   gates left without a load (antenna diodes on their nets go with them), and place

@@ -24,15 +24,21 @@ ECO_MAKE = taskset -c $(ROUTE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
 
 # Find the cut and copy its logic from the patched netlist
 # The cut is every register input, macro input and clock gate enable whose function differs
-# between release 1.1's netlist and the patched one. The stamps hash the netlists and the patch,
+# between release 1.1's netlist and the patched one. Gates of the cut's logic that release 1.1's
+# layout already holds, with the same function, are reused rather than copied. The stamps hash the netlists and the patch,
 # so a new synthesis that writes the same netlist leaves the layout's stages alone.
-$(ECO_CUT_DIR)/inputs.sha256: $(NETLIST) $(ECO_NETLIST) flow/eco_cut.py
+ECO_START_DEF := $(FLOW_WORK)/final/courser_chip.def
+ECO_START_NETLIST := $(FLOW_WORK)/final/courser_chip.v
+
+$(ECO_CUT_DIR)/inputs.sha256: $(NETLIST) $(ECO_NETLIST) $(ECO_START_DEF) $(ECO_START_NETLIST) flow/eco_cut.py
 	$(call stamp,)
 
 $(ECO_CUT_DIR)/patch.txt: $(ECO_CUT_DIR)/inputs.sha256
 	@mkdir -p $(@D)
 	python3 flow/eco_cut.py --liberty $(ECO_STD_LIB) --fixed $(ECO_FIXED_LIBS) --old $(NETLIST) \
-		--new $(ECO_NETLIST) --out $(@D) > $(@D)/cut.log 2>&1 || { tail -5 $(@D)/cut.log; false; }
+		--new $(ECO_NETLIST) --layout $(ECO_START_DEF) --layout-netlist $(ECO_START_NETLIST) --out $(@D) \
+		> $(@D)/cut.log 2>&1 \
+		|| { tail -5 $(@D)/cut.log; false; }
 	@cat $(@D)/cut.txt
 
 $(ECO_CUT_DIR)/patch.sha256: $(ECO_CUT_DIR)/patch.txt

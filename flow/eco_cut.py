@@ -73,7 +73,7 @@ def read_netlist(path):
     text = Path(path).read_text()
     body = text[text.index(");") + 2:]
     instances = {}
-    for match in re.finditer(r"^\s+(\w+)\s+(\\\S+|\w+)\s+\((.*?)\n\s+\);", body, re.M | re.S):
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\s*$", body, re.M | re.S):
         master, name, pins = match.groups()
         name = name.lstrip("\\")
         connections = {}
@@ -196,6 +196,8 @@ def main():
     parser.add_argument("--fixed", nargs="+", required=True)
     parser.add_argument("--old", required=True)
     parser.add_argument("--new", required=True)
+    parser.add_argument("--layout", required=True)
+    parser.add_argument("--layout-netlist", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     out = Path(args.out)
@@ -263,45 +265,159 @@ def main():
 
     # Copy the cut's cones from the new netlist
     cone = new.cone([net for _, _, net in cut])
-    cone_nets = set()
-    leaves = {}
-    for name in cone:
-        master, connections = new.instances[name]
-        for pin, net in connections.items():
-            driver = new.driver.get(net)
-            if driver is not None and driver[0] in cone:
-                cone_nets.add(net)
-            else:
-                leaves[net] = new.leaf_key(net)
-    for _, _, net in cut:
-        if net not in cone_nets:
-            leaves[net] = new.leaf_key(net)
-    ports = sorted(net for net, (name, _) in leaves.items() if name == "port")
-    if ports:
-        sys.exit(f"eco_cut: the cones reach nets without a driver: {ports[:5]}")
-
-    # Write the patch for the layout
-    # The layout was built from the old netlist, so its registers carry the old netlist's names.
     layout_name = {register_name(name): name for name in old.instances if not old.combinational(name)}
 
-    def leaf_text(net):
-        leaf_name, leaf_pin = leaves[net]
-        return f"leaf {{{layout_name[register_name(leaf_name)]}}} {leaf_pin}"
+    # Reuse the old netlist's gates where the copy would repeat them
+    # A cone gate whose master and inputs equal those of a gate of the old netlist is not copied:
+    # its loads go to that gate's output, which the layout still holds. Without this the copy
+    # repeats, for instance, the core reset's test-mode multiplexer, and its long new wire on the
+    # synchronizer's output delayed every reset pin behind it.
+    def old_key(net):
+        driver = old.driver.get(net)
+        if driver is None or not old.combinational(driver[0]):
+            name, pin = old.leaf_key(net)
+            return ("leaf", register_name(name), pin)
+        return ("net", net)
 
-    net_names = {net: f"eco_net_{index}" for index, net in enumerate(sorted(cone_nets))}
-    lines = []
-    for index, name in enumerate(sorted(cone)):
+    # Only gates that the layout still holds with the same function can be reused, since the
+    # flow's repairs resize some gates and take out some buffers and inverters.
+    layout_masters = {}
+    for line in Path(args.layout).read_text().splitlines():
+        match = re.match(r"\s+- (\S+) (\w+)", line)
+        if match:
+            layout_masters[match.group(1).replace("\\", "")] = match.group(2)
+
+    def same_function(first, second):
+        return second in cells and cells[first]["functions"] == cells[second]["functions"]
+
+    # The flow's repairs also move loads between equal buffers and inverters, so a gate of the
+    # same name can compute another function in the layout. A gate is reused only where its output
+    # in the layout's netlist equals its output in the old netlist on every pattern.
+    layout = Netlist(args.layout_netlist, cells)
+    candidates = [name for name in old.instances
+                  if old.combinational(name) and same_function(old.instances[name][0], layout_masters.get(name, ""))
+                  and name in layout.instances]
+    kept = set(candidates)
+    for weight in WEIGHTS:
+        generator = random.Random(1000 + weight)
+        leaf_patterns = {}
+
+        def layout_leaf(key):
+            key = (register_name(key[0]), key[1])
+            if key not in leaf_patterns:
+                word = generator.getrandbits(PATTERNS)
+                for _ in range(weight):
+                    word |= generator.getrandbits(PATTERNS)
+                for _ in range(-weight):
+                    word &= generator.getrandbits(PATTERNS)
+                leaf_patterns[key] = word
+            return leaf_patterns[key]
+
+        old_values, old_visit = old.simulate(layout_leaf)
+        layout_values, layout_visit = layout.simulate(layout_leaf)
+        for name in list(kept):
+            for pin, net in old.instances[name][1].items():
+                if old.cells[old.instances[name][0]]["pins"][pin] != "output":
+                    continue
+                layout_net = layout.instances[name][1].get(pin)
+                old_visit(net)
+                if layout_net is None:
+                    kept.discard(name)
+                    continue
+                layout_visit(layout_net)
+                if old_values[net] != layout_values[layout_net]:
+                    kept.discard(name)
+    print(f"eco_cut: {len(kept)} of {len(candidates)} gates of the old netlist compute the same "
+          f"function in the layout")
+
+    old_gates = {}
+    for name, (master, connections) in old.instances.items():
+        if name in kept:
+            inputs = tuple(sorted((pin, old_key(net)) for pin, net in connections.items()
+                                  if old.cells[master]["pins"][pin] == "input"))
+            outputs = [(pin, net) for pin, net in connections.items() if old.cells[master]["pins"][pin] == "output"]
+            old_gates.setdefault((master, inputs), (name, outputs))
+
+    # Sources in the layout: a pin of an old cell, or a new net
+    source = {}
+
+    def new_key(net):
+        if net in source:
+            kind, instance, pin, old_net = source[net]
+            return ("leaf", register_name(instance), pin) if kind == "boundary" else ("net", old_net)
+        name, pin = new.leaf_key(net)
+        return ("leaf", register_name(name), pin)
+
+    def boundary_source(net):
+        leaf_name, leaf_pin = new.leaf_key(net)
+        if leaf_name == "port":
+            sys.exit(f"eco_cut: the cone reaches {net}, which has no driver")
+        instance = layout_name[register_name(leaf_name)]
+        return ("boundary", instance, leaf_pin, old.instances[instance][1].get(leaf_pin))
+
+    order = []
+    placed = set()
+
+    def visit(name):
+        stack = [(name, False)]
+        while stack:
+            current, done = stack.pop()
+            if done:
+                if current not in placed:
+                    placed.add(current)
+                    order.append(current)
+                continue
+            if current in placed:
+                continue
+            stack.append((current, True))
+            master, connections = new.instances[current]
+            for pin, net in connections.items():
+                driver = new.driver.get(net)
+                if new.cells[master]["pins"][pin] == "input" and driver is not None and driver[0] in cone:
+                    stack.append((driver[0], False))
+
+    for name in sorted(cone):
+        visit(name)
+
+    copied = []
+    reused_gates = set()
+    for name in order:
         master, connections = new.instances[name]
-        pins = []
-        for pin, net in connections.items():
-            if net in net_names:
-                pins.append(f"{pin} new {net_names[net]}")
-            else:
-                pins.append(f"{pin} {leaf_text(net)}")
+        inputs = [(pin, net) for pin, net in connections.items() if new.cells[master]["pins"][pin] == "input"]
+        outputs = [(pin, net) for pin, net in connections.items() if new.cells[master]["pins"][pin] == "output"]
+        for pin, net in inputs:
+            driver = new.driver.get(net)
+            if net not in source and (driver is None or driver[0] not in cone):
+                source[net] = boundary_source(net)
+        key = (master, tuple(sorted((pin, new_key(net)) for pin, net in inputs)))
+        match = old_gates.get(key)
+        if match is not None and len(match[1]) == len(outputs):
+            old_name, old_outputs = match
+            old_pins = dict(old_outputs)
+            for pin, net in outputs:
+                source[net] = ("gate", old_name, pin, old_pins[pin])
+            reused_gates.add(old_name)
+            continue
+        copied.append(name)
+        for pin, net in outputs:
+            source[net] = ("new", f"eco_net_{len(copied)}_{pin}", pin, None)
+
+    # Write the patch for the layout
+    def source_text(net):
+        kind, instance, pin, _ = source[net]
+        return f"new {instance}" if kind == "new" else f"leaf {{{instance}}} {pin}"
+
+    lines = []
+    for index, name in enumerate(copied):
+        master, connections = new.instances[name]
+        pins = [f"{pin} {source_text(net)}" for pin, net in connections.items()]
         lines.append(f"cell eco_cell_{index} {master} {' '.join(pins)}")
     for name, pin, net in cut:
-        source = f"new {net_names[net]}" if net in net_names else leaf_text(net)
-        lines.append(f"cut {{{layout_name[register_name(name)]}}} {pin} {source}")
+        if net not in source:
+            source[net] = boundary_source(net)
+        lines.append(f"cut {{{layout_name[register_name(name)]}}} {pin} {source_text(net)}")
+    cone_nets = {net for net, entry in source.items() if entry[0] == "new"}
+    gaining = {entry[3] for entry in source.values() if entry[0] != "new"}
     logic = sorted(name for name, cell in cells.items() if not cell["boundary"] and cell["functions"])
     lines.append(f"combinational {' '.join(logic)}")
     (out / "patch.txt").write_text("\n".join(lines) + "\n")
@@ -321,6 +437,8 @@ def main():
             continue
         live = [load for load in old.loads[net]
                 if load[0] not in removed and (register_name(load[0]), load[1]) not in cut_pins]
+        if driver[0] in reused_gates:
+            live.append(driver)
         if live:
             continue
         removed.add(driver[0])
@@ -332,14 +450,14 @@ def main():
     losing_live = {net for net in losing if old.driver.get(net) is None or old.driver[net][0] not in removed}
 
     # Report the cut and the estimate
-    leaf_nets = len(leaves)
     report = [f"cut pins {len(cut)}"]
     report += [f"  {name}/{pin}" for name, pin, _ in cut]
-    report += [f"cells added {len(cone)}", f"nets added {len(cone_nets)}",
-               f"leaf nets that gain a load {leaf_nets}",
+    report += [f"cone cells {len(cone)}, of which {len(reused_gates)} equal a gate of the old netlist",
+               f"cells added {len(copied)}", f"nets added {len(cone_nets)}",
+               f"existing nets that gain a load {len(gaining)}",
                f"cells removed {len(removed)}",
                f"nets that lose a load {len(losing_live)}",
-               f"nets touched {len(cone_nets) + len(set(leaves) | losing_live)}"]
+               f"nets touched {len(cone_nets) + len(gaining | losing_live)}"]
     (out / "cut.txt").write_text("\n".join(report) + "\n")
     print("\n".join(f"eco_cut: {line}" for line in report))
 

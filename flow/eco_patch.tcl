@@ -208,6 +208,7 @@ for {set round 0} {$round < 20} {incr round} {
 foreach inst $added {
   $inst setPlacementStatus PLACED
 }
+
 global_connect
 
 # Write the changes
