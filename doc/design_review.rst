@@ -4,9 +4,10 @@ Design review
 The plan was reviewed twice before design work, each time by reading the requirements and the
 plan and working concrete cases through them. The first review gave findings R1 to R8, the second
 S1 to S6. The restart, tracker and BIST changes were reviewed the same way afterwards, and gave
-T1 to T6. Every finding below holds for the plan as it was. The table gives the failing case, the
-change made, and the test or run that covers it. A cover marked *not run yet* names a check that
-has not been run.
+T1 to T6. The clock gating of release 1.1 and the functional ECO of release 1.2 have sections
+of their own below. Every finding below holds for the plan as it was. The table gives the failing
+case, the change made, and the test or run that covers it. A cover marked *not run yet* names a
+check that has not been run.
 
 The restarts, tracker span, refinement, time base across lost hops and TAP reset changed the
 architecture after that, and were reviewed again in the same way, which gave T1 to T6. Each of
@@ -160,14 +161,20 @@ gives what the run showed.
      - medium
      - No RTL change. The units page lists the ports and says that every restart clears the fill,
        and that a pair leaving the setup queue in the cycle of a lost hop or later is the new
-       window's first. The interface says which pairs the new window holds. Not handled: a pair of
-       the lost channel that enters setup before the loss is found still subtracts its oldest
-       pair. That needs two of its pairs within five cycles, which the sample bus gives only when a
-       FIFO pointer synchronizer resolves a cycle late, and it is not tested.
+       window's first. The interface says which pairs the new window holds. A pair of the lost
+       channel would keep the old fill only by leaving the setup queue two or three cycles after
+       the lost pair, whose hop is refused four cycles after it leaves. Two pairs of one channel
+       leave the queue at least floor(2 f_clk / f_smp) - 1 cycles apart: five at 40 MHz, four
+       when a FIFO pointer synchronizer resolves a cycle late, and at least four for any sample
+       clock up to 47.2 MHz (E1). The case cannot occur, and the units and interface pages state
+       the spacing and the clock.
      - Testbench run ``restart_run`` against the model: all channels restart on a RUN toggle
        after 141 pairs, and channel 5 loses pair 272 at fill 128. A strong preamble ends at each
        restart and a weak one at another arrival follows, and the model with the fill kept across
-       either restart gives a record at the strong preamble's arrival instead.
+       either restart gives a record at the strong preamble's arrival instead. Release 1.2's
+       testbench adds a burst of one channel's pairs at the full bus rate over 25 phases of
+       ``smp_clk``, each burst losing a pair, checked against the model (``lost_hops`` run), and
+       an assertion on the pop spacing in the patched RTL, which holds in every run.
    * - T2
      - Samples arrive while the host loads the table with RUN at 0. An even sample dechirped with a
        chirp word not yet written, or with BIST patterns, was held, and with its odd sample after
@@ -209,7 +216,7 @@ gives what the run showed.
        starts a run (``jtag_tap`` only). A run still starts at the release when ``rst_n``
        interrupts one, and the interface page states what the host then sees: the cause-0 record
        is dropped, table writes are lost and not counted, and the other records wait for the end
-       of the run.
+       of the run. Release 1.2 counts those writes in ``TABLE_DISCARDS`` (E1, P1, P2).
      - Testbench run ``bist``: the tester's sequence without clearing BIST_CTRL, ``rst_n`` in the
        middle of the run and again after it, then a table load, ``RUN`` and a detection at the
        planted arrival. It failed on the design as it stood (a second run held the ``STATUS``
@@ -351,3 +358,143 @@ that were made for each finding afterwards.
      - low
      - The sentence is corrected.
      - None needed.
+
+Functional ECO (release 1.2)
+----------------------------
+
+The ECO of release 1.2 was reviewed twice in the same way. The first review read the requirements,
+the plan and the released specification, with the delay line and scheduler RTL to check facts,
+and ran nothing. It gave E1 to E5. E1 showed that the first plan's change, a fix of the T1
+residue, had no reachable case, so the ECO was changed to count the table writes that a BIST run
+refuses, which T4 had asked for. E2 and E3 hold for any ECO, and E4 and E5 applied to the dropped
+change only. The second review read the requirements, the interface's table-write, register,
+reset, TAP and BIST sections and the ECO plan, checked facts in the RTL and the patch, and ran
+scratch simulations of the patched core and of the testbench's ``bist`` run on the patched copy.
+It gave P1 to P7. Its cases that held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Let the lost pair A of channel c leave the setup queue in cycle P. Its hop is refused at
+       P + 4, and a pair that leaves at P + 4 or later already sees the restart. Pops take two
+       cycles, so only a pop at P + 2 or P + 3 goes wrong. The next pair of channel c completes two
+       bus words after A, 50 ns or 5.9 clk cycles, and a synchronizer that resolves a cycle late
+       takes off one at most, so it leaves at P + 4 at the earliest. The T1 case cannot fail, and
+       an ECO for it would reopen a signed-off layout for no reachable case.
+     - high
+     - No RTL change for T1. The units and interface pages give the minimum spacing of one
+       channel's pops (four cycles) and the sample clock up to which it holds (47.2 MHz, two
+       fifths of the core clock). The ECO counts the refused table writes instead.
+     - ECO burst case in the ``lost_hops`` run, and the pop-spacing assertion in the patched RTL
+       in every run (see T1).
+   * - E2
+     - A fix that changes ``pop`` also changes the delay-line SRAMs' MEN pins and two gate
+       enables. Copying only the changed registers' fan-in cones leaves the old gates driving
+       those pins, and the final netlist reads an SRAM in a cycle where the patched RTL does not.
+     - high
+     - The cut is every register input, macro input pin, pad input and gate enable whose function
+       changes. ``flow/eco_cut.py`` compares all 31,341 of them between release 1.1's netlist and
+       the patched one and gives the estimate from the cut.
+     - The cut of 17 pins (``make eco-cut``), and the sign-off's equivalence of the ECO's final
+       netlist with the patched netlist (``courser_chip_eco``).
+   * - E3
+     - Chains 0 to 4 hold 1,183 flops and chains 5 to 7 hold 1,182. A new flop on the nearest
+       chain gives one of 1,184.
+     - medium
+     - New registers go on chains 5 to 7, one per chain, on their group's gated clock. The count
+       needs none: the cut script stops when the two netlists' registers, gates, macros or pads
+       differ, and the frozen table keeps the clock tree.
+     - ``make eco-cut`` (9,595 registers, gates, macros and pads in both netlists), the frozen
+       check of ``courser_chip_eco`` and ``make own-checks-eco`` (chains and shift).
+   * - E4
+     - A stage mark alone leaves the fill count wrong for 128 hops after a lost hop.
+     - high
+     - Not applicable once the delay line is not changed.
+     - None needed.
+   * - E5
+     - A mark on the queue's gated clock misses its edges without traffic.
+     - high
+     - Not applicable once the delay line is not changed.
+     - None needed.
+   * - P1
+     - The ECO's bench was release 1.1's. Its ``bist`` run boots a host inside a run restarted by
+       ``rst_n``, writes table word 5 and expects ``TABLE_DISCARDS`` to read 0. On the patched RTL
+       it reads 1, so the run fails, and no run places a write near the start or end of a run.
+     - high
+     - The testbench patch expects the count and places table writes around both ends of the
+       runs started through the TAP and by ``rst_n``.
+     - ECO discard case in the ``bist`` and ``bist_fault`` runs (patch 03).
+   * - P2
+     - The interface told a host that booted inside a run to read ``STATUS``, load the table and
+       then read ``TABLE_DISCARDS``. During a run the readback source holds the ``STATUS`` record
+       until the run ends, so the later readback is dropped and counted in ``RECORD_DROPS``, and
+       the host never gets the count.
+     - high
+     - The interface says that only the first readback record waits through a run and that the
+       ``TABLE_DISCARDS`` readback goes after the ``STATUS`` record has arrived.
+     - ECO discard case in the ``bist`` run, whose host boots inside the run and reads the count
+       after the ``STATUS`` record.
+   * - P3
+     - With ``RUN`` at 1 and a pass in flight at the run's start R, ``STATUS`` bit 0 still reads 1
+       in R + 1, so a write whose end word is taken then falls under rule 1 and is counted a cycle
+       earlier than the text said.
+     - low
+     - The interface adds cycle R + 1 to rule 1 for that case.
+     - The reviewer's scratch simulation only. The count is the same, so no pin-level test can
+       tell.
+   * - P4
+     - Cycles E, R and F cannot be aimed at from the pins, since the sample link and the
+       BIST_CTRL bit cross synchronizers, and the table has no readback.
+     - low
+     - The interface gives the outcome that a test at the pins can hold the chip to (each write
+       is taken or counted, never both and never neither) and the signals that mark the cycles
+       inside.
+     - ECO discard case: the count and the detection on the loaded table after each run.
+   * - P5
+     - A table write whose end word is taken in the cycle before ``rst_n`` falls is neither made
+       nor counted, and the interface said that the count covers every write that does not take
+       effect.
+     - low
+     - The Resets section states the exception.
+     - The reviewer's scratch simulation only.
+   * - P6
+     - The repair stage reached only paths through a new cell, while 88 existing nets gained a
+       load, among them the BIST controller's active flag on its way to every SRAM.
+     - low
+     - The repair stage also reports and repairs endpoints whose worst path passes a net of a
+       new cell.
+     - The repair stage's log and the sign-off's timing of ``courser_chip_eco``.
+   * - P7
+     - The plan cited a gating rule by a review item's name.
+     - low
+     - The plan cites the Clock gating section's Enables rule.
+     - None needed.
+
+The second review's cases that held, each worked through in its scratch simulations of the
+patched core (or by reading, where marked):
+
+* With ``RUN`` at 0, end words at R - 4 to R - 2 were taken, and those at R - 1 to R + 2 counted at
+  the end of E + 1. End words at F - 4 to F - 2 were counted, and F - 1 to F + 2 taken.
+* With ``RUN`` at 1 and the engine idle, end words at R - 5 to R were counted at E and R + 1 at
+  E + 1.
+* Rules 1 and 2 never both fire for one write, and two increments never fall in one cycle, since
+  end words are at least four cycles apart (reading).
+* The arbiter's refusal and the count use one signal, ``bist_active`` (reading).
+* ``trst_n`` in a run leaves the run and the count as they were. ``rst_n`` in a run clears the
+  count and aborts the run, which restarts about 10 cycles after the release.
+* A readback carries its register's value at the end word, and a ``TABLE_DISCARDS`` readback
+  taken in E + 2 or later sees the count.
+* The status gate's enable covers every cycle in which ``table_discards`` changes, and the wider
+  enable changes no other register on that gated clock (reading).
+* Only ``cfg_decoder`` differs, and within it only the next state of ``table_discards`` and the
+  status gate's enable, as the cut says (reading).
+
+The review did not check the layout, the ECO's timing or drop, the cut script's patterns, the
+equivalence proof, gate-level simulation or power.
