@@ -1,0 +1,118 @@
+Functional ECO of release 1.2
+=============================
+
+Release 1.2 counts the table writes that a BIST run refuses, as an ECO on release 1.1's routed
+database. The plan, with the cut and its estimate, is in the specification (Courser-CSD
+specification, section Functional ECO). This record gives the runs that decided it: the
+discard case on release 1.1, the first ECO layout, the reset recovery that it broke, two trials
+that failed the equivalence, and the layout that passed.
+
+Discard case on release 1.1
+---------------------------
+
+The patched testbench places table writes in the first and last cycles in which the BIST holds
+the table's port, at both ends of runs started through the TAP and by the release of ``rst_n``,
+and reads ``TABLE_DISCARDS`` back. Built with release 1.1's RTL, the ``bist`` run and both
+``bist_fault`` runs failed on the count (``discard run 1.1``)::
+
+      49861.1 ns BIST holds the table from clk edge 5952 to 34155
+      end write meets the port at edge 34155
+    ERROR:  294349.9 ns register 0x24 reads 0x0000, expected 0x0001 (mask 0xffff)
+     807285.4 ns BIST holds the table from clk edge 95271 to 123474
+      end write meets the port at edge 123473
+    ERROR: 1049315.5 ns register 0x24 reads 0x0000, expected 0x0142 (mask 0xffff)
+    1340761.1 ns test bist: 85 checks, 2 errors, 158220 clk cycles
+    BENCH FAIL
+
+The two ``bist_fault`` runs failed the same way, expecting 1 and 3. That run used the discard
+case before two later edits of the bench: the way it reads the clock period, and the burst case
+with the shorter waits. The discard checks were the same. On the patched RTL every run passed,
+with lines and branches at 99.7% and 99.0% as in release 1.1, and the fault case that takes the
+new term out of the status gate's enable made the ``bist`` run and both ``bist_fault`` runs fail
+on the count.
+
+The ECO level's mutant draw on the patched copy caught 25 of 30 over all modules and 17 of 20 in
+control logic. Its survivors are release 1.1's, renumbered by the patched lines, so no new
+survivor needed a test, and the first bar stays open as for release 1.1.
+
+First ECO layout
+----------------
+
+The cut script compared all 31,341 register, gate, macro and pad inputs of release 1.1's netlist
+and the patched one, and found 17 that changed: the D inputs of ``table_discards[15:0]`` and the
+status gate's enable. The first layout (``ECO run 0fc4daa``) copied the whole cone of 138 gates
+from the patched netlist, removed the 47 gates left without a load, and legalized the new cells
+among the locked start cells, one of them 197 um from where the patch had put it. The router
+routed 249 touched nets again and left no violation, and no endpoint through the change fell below
+the hold or setup margin of the repair stage.
+
+The sign-off's frozen check failed once, only because its exceptions named the fill cells, which
+the check does not count as start cells. Without that pattern it passed, with 138 cells added,
+47 removed, none moved or resized and 393 nets routed again, and the equivalence with the patched
+netlist passed.
+
+Reset recovery
+--------------
+
+A run of the sign-off's layout and timing checks on that layout (``ECO trial 5f8e4e7``) failed on
+recovery at the slow corner in the functional and BIST modes::
+
+    FAIL  slack        76 of 78 items passed, 533 s
+            fail recovery/func/slow_1p08V_125C: -0.1304 ns (at least 0),
+            u_core.u_core_reset.u_sync.u_stage1/Q to u_core.u_bist.bist_sel[0]$_DFF_PN0_/RESET_B;
+            4 of 1399 endpoints miss, by 0.2734 ns in all
+
+Release 1.1 had +0.879 ns on that path. The status gate's enable contains ``!rst_n``, which the
+patched netlist takes from the core reset's test-mode multiplexer. The copied cone held a copy of
+that multiplexer, placed among the other new cells, so its input put a long new wire on the
+synchronizer's output, which drives the real multiplexer and through it every reset pin.
+
+Two fixes were tried before the one that stands. Taking each new input from the nearest branch of
+its net's buffer tree gave nine loads to two tree buffers, against the fanout limit of eight, and
+was dropped. Reusing every gate of release 1.1's netlist that equals a gate of the cone, by master
+and inputs, passed setup, hold and the electrical checks, but the equivalence then failed::
+
+    FAIL  equiv        5 of 6 items passed, 150 s
+            fail registers: 32 of 9461 registers' next states differ from the synthesised
+            netlist: u_core.u_cfg.malformed[0], ... and 27 more
+
+The 32 were ``malformed[15:0]`` and ``table_discards[15:0]``. The patch applied to release 1.1's
+synthesized netlist instead of the layout gave every compared input the patched function on
+40,960 weighted random patterns, so the fault was in the layout. Two of the reused gates,
+inverters on ``word_data[12]`` and ``payload_high[0]`` in the synthesized netlist, read other nets
+in the layout, where the repairs had moved loads between equal inverters, and computed another
+function there.
+
+Layout that passed
+------------------
+
+The cut script now reads the layout's own netlist and reuses a gate only where the layout holds
+it and its output there equals the synthesized one on the same random patterns. It reuses 30 of
+the cone's 138 gates, the reset multiplexer among them, and copies 108 (``ECO run 4baa07a``). The
+new cells moved at most 22.7 um in legalization, the router routed 199 touched nets again with no
+violation, and the repair stage found no endpoint of the change below its margins. The sign-off's
+equivalence, frozen, electrical, parasitics and slack checks then passed (``ECO trial 4baa07a``)::
+
+    PASS  equiv        6 of 6 items passed, 100 s
+    PASS  frozen       7 of 7 items passed, 123 s
+    PASS  electrical   37 of 37 items passed, 170 s
+    PASS  slack        78 of 78 items passed, 172 s
+    figures: period_ns=8.474 setup_slack_ns=0.12027 hold_slack_ns=0.019179
+
+================================== ================== =================== ===================
+Figure                             release 1.1        ECO run 0fc4daa     ECO run 4baa07a
+================================== ================== =================== ===================
+Cells added, copied                --                 138                 108
+Gates reused from the layout       --                 0                   30
+Cells removed                      --                 47                  47
+Nets routed again (router)         --                 249                 199
+Largest move in legalization (um)  --                 197.3               22.7
+Recovery at ``bist_sel[0]`` (ns)   +0.879             -0.130              +0.754
+Setup, worst of all modes (ns)     +0.120             +0.120              +0.120
+Hold, worst of all modes (ns)      +0.019             --                  +0.019
+Equivalence with patched netlist   --                 pass                pass
+================================== ================== =================== ===================
+
+The recovery path loses 0.125 ns against release 1.1, since the reused multiplexer's output now
+also feeds two new gates. The worst setup and hold of every run are the scan input links of chain
+3, which the ECO does not touch.
