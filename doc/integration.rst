@@ -273,14 +273,25 @@ mask[7:0]                           1 where that chain's ``scan_out`` is compare
 tap-replay`` and ``make scan-replay`` replay the files on the routed netlist and fail when a file
 differs from what its generator writes.
 
+Release differences
+-------------------
+
+Release 1.2 differs from release 1.1 in one behaviour: a table write that a BIST run refuses at
+the table's port is counted in ``TABLE_DISCARDS`` (Courser-CSD interface, sections Configuration
+packets and Release differences). The change was made as an ECO on release 1.1's routed layout.
+The die, the pads, the pinout, the floorplan, the scan chains and the clock tree are the same, and
+so are the tester's files. About a hundred cells of the configuration unit were added and 47
+removed (Courser-CSD specification, section Functional ECO).
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff`` from the routed layout that ``make
-route`` and ``make gds`` leave in ``build/flow/final``, and then reads each one back. It never
-starts the layout itself, and each view is written again only when the routed layout or the view's
-own script or constraints change. It stops when the GDS is older than the routed DEF, because
-``make gds`` has then not followed the last ``make route``. Every run is pinned to three CPUs
+``make handoff`` writes the views below into ``build/handoff`` from the routed layout of release
+1.2, which ``make eco`` leaves in ``build/eco/final``, and then reads each one back. With
+``HANDOFF_FINAL=build/flow/final`` it writes release 1.1's instead, from the layout that ``make
+route`` and ``make gds`` leave there. It never starts the layout itself, and each view is written
+again only when the routed layout or the view's own script or constraints change. It stops when
+the GDS is older than the routed DEF, because the GDS has then not followed the last routing. Every run is pinned to three CPUs
 (``HANDOFF_CPUS``, default 12-14, and ``HANDOFF_THREADS``).
 
 ================================== ===========================================================
