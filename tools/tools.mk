@@ -33,7 +33,5 @@ eqcheck: equiv
 sim_rtl_run = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
 
 # Gate-level simulation
-# $(1) is the file list and $(2) the top, and $(3), where given, the timescale of the files that set
-# none. The kit's cell models run without their specify blocks.
-sim_gate_run = $(SIM) sim -f $(1) --top $(2) -nospecify $(if $(3),--timescale $(3)) --threads $(THREADS) \
-	--build-threads $(THREADS)
+# $(1) is the file list and $(2) the top. The kit's cell models run without their specify blocks.
+sim_gate_run = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --build-threads $(THREADS)
