@@ -46,13 +46,14 @@ $(DROP_DIR)/activity/shift.act: $(DROP_DIR)/shift/sim.log flow/vcd_activity.py
 
 # Dump the testbench's BIST run on the routed netlist
 # The dump covers the march, with one window for each group. The testbench's files set no
-# timescale, so the run gives them the sign-off bench's 1ns/1ps: without it the clock's half
-# period came out in 10 ps steps, 8.48 ns a cycle, and the patched bench's table writes, placed
-# 28,000 cycles ahead, met the port 20 edges early.
+# timescale and took the cell models' 1ns/10ps, so the clock's half period came out in 10 ps
+# steps, 8.48 ns a cycle, and the patched bench's table writes, placed 28,000 cycles ahead, met
+# the port 20 edges early. A line ahead of them gives them the sign-off bench's 1ns/1ps.
 $(DROP_DIR)/bist/sim.log: $(DROP_NETLIST) $(DROP_BENCH)
 	@rm -rf $(@D) && mkdir -p $(@D)
-	printf '%s\n' $(DROP_MODELS) $(DROP_NETLIST) $(DROP_BENCH) > $(@D)/files.f
-	taskset -c $(DROP_CPUS) $(call sim_gate_run,$(@D)/files.f,bist_dump_tb,1ns/1ps) +test=bist \
+	printf '`timescale 1ns/1ps\n' > $(@D)/timescale.sv
+	printf '%s\n' $(DROP_MODELS) $(DROP_NETLIST) $(@D)/timescale.sv $(DROP_BENCH) > $(@D)/files.f
+	taskset -c $(DROP_CPUS) $(call sim_gate_run,$(@D)/files.f,bist_dump_tb) +test=bist \
 		+dump=$(@D)/bist.vcd > $(@D)/sim.log.new 2>&1 || { tail -20 $(@D)/sim.log.new; false; }
 	grep -q '^BENCH PASS' $(@D)/sim.log.new || { tail -20 $(@D)/sim.log.new; false; }
 	grep '^bist_dump: window\|BIST done\|^BENCH' $(@D)/sim.log.new
