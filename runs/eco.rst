@@ -116,3 +116,31 @@ Equivalence with patched netlist   --                 pass                pass
 The recovery path loses 0.125 ns against release 1.1, since the reused multiplexer's output now
 also feeds two new gates. The worst setup and hold of every run are the scan input links of chain
 3, which the ECO does not touch.
+
+Own checks of the ECO layout
+----------------------------
+
+``make own-checks-eco`` ran on the layout of 4baa07a after its record run (``own checks
+4baa07a``). Eleven of the twelve checks passed: floorplan (53.6% of the free core area before the
+scan flops, 61.0% as placed), chains and shift (1,182 to 1,183 flops, 3 lockup latches, 0 bits
+wrong), capture against release 1.1's routed netlist (900 patterns, no mismatch, and no captured
+bit differed at the 32 allowed registers), four-state run (0 of 26,527 pin checks unknown), grid
+current, clock arrivals (skew 0.317 ns, gated registers 0.207 ns, SRAM leads 0.369 to 0.462 ns),
+gate enables in every mode and corner (worst setup +0.659 ns at the records gate, worst hold
++0.358 ns), pinout (85 of 85), the tester's TAP sequence (147 of 147 bits) and chain flush
+(9,467 of 9,467), and the proof of the checksum survivor on the patched decoder.
+
+The drop failed in its BIST workload. The gate-level run of the patched bench's ``bist`` test
+ended in BENCH FAIL, because the table writes that it places 28,000 cycles ahead met the port 20
+edges early::
+
+    ERROR:  289291.5 ns table write 27 meets the port at edge 34119, planned 34139
+     290261.1 ns BIST done seen 28260 clk cycles after the start
+    ERROR:  294236.1 ns register 0x24 reads 0x0002, expected 0x0001 (mask 0xffff)
+
+The kit's cell models set a timescale of 1ns/10ps, which carried over to the testbench's files, so
+the clock's half period came out as 4.24 ns, not 4.237 ns. Release 1.1's bench only counted the
+run's cycles in that dump (28,261 against 28,281 on the RTL). A line written ahead of the
+testbench's files now gives them 1ns/1ps (7e89cf5). The BIST dump of the ECO's netlist then saw
+the run take 28,280 cycles and passed (``bist dump 7e89cf5``: 85 checks, 0 errors). The functional and scan-shift workloads of the drop passed before the change: 0.390% and
+0.416% in the functional workload, and 0.182% and 0.199% in scan shift at the typical corner.
