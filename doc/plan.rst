@@ -468,6 +468,16 @@ Patch                                    Change
 ``01-count-refused-table-writes``        ``cfg_decoder`` counts ``table_wr_valid`` during
                                          ``bist_running`` (the arbiter's refusal, a cycle after the end
                                          word) and adds that term to the status counters' gate enable
+``02-assert-pop-spacing``                ``delay_line`` asserts that two pops of one channel's pairs are
+                                         at least four cycles apart (simulation only)
+``03-bench-bist-table-discards``         The ``bist`` and ``bist_fault`` runs place table writes in the
+                                         first and last cycles of the port's hold at both ends of runs
+                                         started through the TAP and by ``rst_n``, and check the count
+                                         and the table
+``04-bench-burst-case``                  The ``lost_hops`` run plays one channel's pairs in bursts over
+                                         the phases of ``smp_clk`` against the reference model
+``05-bench-shorter-idle-waits``          Two fixed waits of the bench end when the report bus is quiet,
+                                         so that the runs take no longer than release 1.1's
 ======================================== ==============================================================
 
 The status counters' gate opens in the cycle of a table write's end word. The refusal is decided a

@@ -539,3 +539,32 @@ check passed with release 1.1's figures: chains of 1,182 to 1,183 flops with 3 l
 leads 0.368 to 0.464 ns, every gate enable met in every mode and corner, and ``make mutant-proof``.
 The hand-off check read every view, with 69 ports and no unread SPEF or SDC entry. The bench note
 gave 54 s for all runs.
+
+Record runs of both levels
+--------------------------
+
+Release 1.2 adds the ECO level ``courser_chip_eco`` beside ``courser_chip``. Each level was run
+with ``--record`` and every check but DRC and LVS, which renewed ``runs/signoff.csv`` in fb3a719.
+Release 1.1's level at 5f8e4e7 (``record run 5f8e4e7``) wrote the same 16 figures as ``record run
+c712701``::
+
+    OPEN  mutants      1 of 2 items passed
+    figures: ... power_mw=65.853 period_ns=8.474 setup_slack_ns=0.12027 hold_slack_ns=0.019168 ...
+    SIGNOFF PARTIAL courser_chip (not signed off): 27 passed; open: mutants; not applicable: frozen, rebuilt, levels, record; not run: drc, lvs
+
+The ECO level at 4baa07a (``record run 4baa07a``)::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        78 of 78 items passed, 551 s
+    PASS  bench        16 of 16 items passed, 581 s
+    PASS  gatesim      22 of 22 items passed, 2210 s
+    OPEN  mutants      1 of 2 items passed, 2407 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 226 s
+    figures: ... synth_cells=62293 ... power_mw=65.857 period_ns=8.474 setup_slack_ns=0.12027 hold_slack_ns=0.019179 ...
+    SIGNOFF PARTIAL courser_chip_eco (not signed off): 28 passed; open: mutants; not applicable: rebuilt, levels, record; not run: drc, lvs
+
+Its frozen check found 108 cells added, 47 removed, none moved or resized, and 269 nets routed
+again, within the goals of 276 and 464. Both faults were seen: the scan-shift table write and the
+status gate without its new term. The bench note gave 77 s for the runs, on a machine that also
+ran CI and a GDS fill.
