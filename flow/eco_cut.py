@@ -18,20 +18,18 @@ def read_liberty(paths, fixed=False):
     cells = {}
     for path in paths:
         cell = pin = None
-        bus = None
         for line in Path(path).read_text(errors="replace").splitlines():
             line = line.strip()
             match = re.match(r'cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
             if match:
                 cell = cells.setdefault(match.group(1), {"pins": {}, "functions": {}, "boundary": fixed})
-                pin = bus = None
+                pin = None
                 continue
             if cell is None:
                 continue
             match = re.match(r'bus\s*\(\s*"?(\w+)"?\s*\)', line)
             if match:
-                bus = match.group(1)
-                pin = bus
+                pin = match.group(1)
                 continue
             match = re.match(r'pin\s*\(\s*"?([\w\[\]]+)"?\s*\)', line)
             if match:
@@ -63,7 +61,6 @@ def compiled_function(function):
 
 def python_expression(function):
     text = function.replace("*", "&").replace("+", "|").replace("!", "~")
-    text = re.sub(r"\b0\b", "0", text)
     text = re.sub(r"\b1\b", "MASK", text)
     return re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: m.group(1) if m.group(1) == "MASK" else f"v['{m.group(1)}']", text)
 
@@ -123,7 +120,6 @@ class Netlist:
     # Evaluate every combinational net on the leaves' patterns
     def simulate(self, leaf_values):
         values = {}
-        order = []
         state = {}
 
         def visit(net):
@@ -153,7 +149,6 @@ class Netlist:
                     out = connections.get(pin)
                     if out is not None:
                         values[out] = eval(compiled_function(function), {"MASK": MASK}, {"v": v}) & MASK
-                order.append(name)
                 stack.pop()
 
         return values, visit
