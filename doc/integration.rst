@@ -331,16 +331,22 @@ a net the netlist lacks.
 What was produced and checked
 -----------------------------
 
-``make handoff`` was run on the routed layout of release 1.1, which ``make signoff`` built in a
-clean checkout of commit 63ed0ca (``release run 63ed0ca``: routed DEF with SHA-256 prefix
-768558b9764c). It wrote every view above, and ``make handoff-check`` then passed: the netlist, the
-abstract and all three timing views have the same 69 ports, all three SPEF were read with no
+``make handoff`` was run on the routed layout of release 1.2, which ``make signoff`` built in a
+clean checkout of commit 7e89cf5 (``release run 7e89cf5``: the ECO's routed DEF with SHA-256
+prefix 169c1ac0209e). It wrote every view above, and ``make handoff-check`` then passed: the netlist,
+the abstract and all three timing views have the same 69 ports, all three SPEF were read with no
 unresolved node, and each mode's constraints were read with its clocks (clk, smp_clk and tck, and
-rpt_clk in every mode but shift). ``make handoff-check-fails`` was not run again on these views.
+rpt_clk in every mode but shift).
+
+On release 1.1's layout (``release run 63ed0ca``: routed DEF with SHA-256 prefix 768558b9764c)
+every view above was written, and ``make handoff-check`` passed with the same 69 ports in the
+netlist, the abstract and all three timing views, all three SPEF read with no unresolved node, and
+each mode's constraints read with its clocks. ``make handoff-check-fails`` was not run again on the
+views of either release.
 
 The slack table and the comparison with flat timing below are those of release 1.0's views
-(``release run 4c5849d``). They were not run again on the views of release 1.1, whose layout
-differs by the clock gates and their trees.
+(``release run 4c5849d``). They were not run again on the views of releases 1.1 and 1.2, whose
+layouts differ by the clock gates and their trees, and by the ECO's cells.
 
 The sessions that wrote the timing views, one session for each corner, reported these worst
 slacks of the whole die in the func mode. They come from the hand-off's own extraction and are not

@@ -83,6 +83,10 @@ inverters on ``word_data[12]`` and ``payload_high[0]`` in the synthesized netlis
 in the layout, where the repairs had moved loads between equal inverters, and computed another
 function there.
 
+The cut script stops where it cannot patch. Given release 1.1's netlist as both netlists it ended
+with "no boundary pin changed, so there is nothing to patch", and given a patched netlist with one
+count register renamed it ended with "registers, macros or pads differ" and named both names.
+
 Layout that passed
 ------------------
 
@@ -144,3 +148,30 @@ run's cycles in that dump (28,261 against 28,281 on the RTL). A line written ahe
 testbench's files now gives them 1ns/1ps (7e89cf5). The BIST dump of the ECO's netlist then saw
 the run take 28,280 cycles and passed (``bist dump 7e89cf5``: 85 checks, 0 errors). The functional and scan-shift workloads of the drop passed before the change: 0.390% and
 0.416% in the functional workload, and 0.182% and 0.199% in scan shift at the typical corner.
+
+Release 1.1 against the ECO
+---------------------------
+
+The table compares the record runs of the two levels (``record run 5f8e4e7`` and ``record run
+4baa07a``). Slack is the worst of each mode and corner from the sign-off's timing reports; the
+func, capture and bist modes gave the same figures. Drop and the ECO's own checks come from
+``own checks 4baa07a`` and release 1.1's release run, and DRC and LVS from the release runs
+(``release run 63ed0ca`` and ``release run 7e89cf5``).
+
+========================================== ================ ================
+Figure                                     Release 1.1      ECO (1.2)
+========================================== ================ ================
+Setup, func/capture/bist, slow (ns)        +0.1203          +0.1203
+Setup, func/capture/bist, typical (ns)     +1.4168          +1.4168
+Setup, func/capture/bist, fast (ns)        +1.3089          +1.3089
+Setup, shift, slow (ns)                    +13.7601         +13.7601
+Hold, func/capture/bist, slow (ns)         +0.3517          +0.3637
+Hold, func/capture/bist, typical (ns)      +0.2057          +0.2056
+Hold, func/capture/bist, fast (ns)         +0.0999          +0.0997
+Hold, shift, fast (ns)                     +0.0192          +0.0192
+Workload power, typical (mW)               65.853           65.857
+Drop, functional workload, VDD and VSS     0.390%, 0.416%   0.390%, 0.416%
+Cells added, removed, moved                --               108, 47, 0
+Nets routed again (sign-off's count)       --               269
+DRC markers, LVS                           0, 25 of 25      0, 25 of 25
+========================================== ================ ================

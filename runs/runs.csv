@@ -37,3 +37,5 @@ ECO trial 5f8e4e7 (first ECO layout),routed,-0.130,-0.273,,,,
 ECO trial 4baa07a,routed,0.120,0.000,0.019,,,
 record run 5f8e4e7,routed,0.120,0.000,0.019,,,1191533
 record run 4baa07a (ECO level),routed,0.120,0.000,0.019,,,1192090
+release run 7e89cf5,routed,0.120,0.000,0.019,,0,1191533
+release run 7e89cf5 (ECO level),routed,0.120,0.000,0.019,,0,1192090

@@ -568,3 +568,55 @@ Its frozen check found 108 cells added, 47 removed, none moved or resized, and 2
 again, within the goals of 276 and 464. Both faults were seen: the scan-shift table write and the
 status gate without its new term. The bench note gave 77 s for the runs, on a machine that also
 ran CI and a GDS fill.
+
+Release run 7e89cf5
+-------------------
+
+``make signoff SIGNOFF_FLAGS=--release``, ``make handoff`` and ``make handoff-check`` ran in a
+fresh clone of commit 7e89cf5 with an empty ``build/`` and an empty ``HOME`` (``release run
+7e89cf5``). ``make signoff`` rebuilt release 1.1's routed DEF byte for byte (768558b9764c), ran the
+ECO on its database (routed DEF 169c1ac0209e, the same as in the working tree), and signed off
+both levels. Release 1.1's level ended::
+
+    PASS  equiv        6 of 6 items passed, 123 s
+    FAIL  mutants      1 of 2 items passed, 1756 s
+    PASS  drc          3 of 3 items passed, 1849 s
+    PASS  lvs          25 of 25 items passed, 1961 s
+    PASS  gatesim      22 of 22 items passed, 1970 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=65.853 period_ns=8.474 setup_slack_ns=0.12027 hold_slack_ns=0.019168 ...
+    SIGNOFF FAIL courser_chip (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels
+
+The ECO level ended::
+
+    PASS  equiv        6 of 6 items passed, 213 s
+    PASS  frozen       7 of 7 items passed, 346 s
+    FAIL  mutants      1 of 2 items passed, 1986 s
+    PASS  drc          3 of 3 items passed, 2022 s
+    PASS  gatesim      22 of 22 items passed, 2078 s
+    PASS  lvs          25 of 25 items passed, 2115 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 225 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... synth_cells=62293 ... power_mw=65.857 period_ns=8.474 setup_slack_ns=0.12027 ...
+    SIGNOFF FAIL courser_chip_eco (not signed off): 30 passed; failed: mutants; not applicable: lock, rebuilt, levels
+
+At both levels the one failure is the 'tool:' row of the mutant draw (25 of 30), which a release
+does not allow open. DRC counted no marker at either level; as before, the 987 Pad.fR markers where
+a bond pad meets its I/O cell were noted and not counted, and the kit's extra rules were not run
+at this size. The lock check was not applicable in the clone; ``signoff lock`` on the working tree
+gave ``LOCK PASS`` with 79 locked files, the RTL and constraints of release 1.1 among them. The bench
+notes gave 61 s and 59 s for all runs. Every own check of release 1.1's layout passed, run beside
+the ECO level's sign-off, with release 1.1's figures (drop 0.390% and 0.416% in the functional
+workload, 0.264% in BIST group 3 at the typical corner, where the BIST dump now counts 28,281
+cycles as the RTL does). Every own check of the ECO's layout passed after it: floorplan (53.6%
+before the scan flops, 61.0% as placed), chains and shift, capture against release 1.1's routed
+netlist (no mismatch, and 160 captured bits differed only at the allowed count registers), the
+four-state run (0 of 26,527), drop (0.390% and 0.416% functional, 0.488% and 0.520% at 1.25 times,
+0.264% in BIST), grid current, clock arrivals (skew 0.317 ns, SRAM leads in their window), gate
+enables (worst setup +0.659 ns, hold +0.358 ns), pinout, both tester replays, and the checksum
+proof on the patched decoder. ``make signoff`` took 133 minutes and ended with ``signoff: failed:
+sign-off:courser_chip sign-off:courser_chip_eco``, the two mutant draws. ``make handoff`` then
+wrote every view from the ECO's layout, and ``make handoff-check`` read them all back: 69 pins in
+each timing view, all three SPEF read, each mode's constraints read with its clocks, and no unread
+SPEF or SDC entry. The whole run took 135 minutes.
