@@ -185,6 +185,27 @@ def register_name(name):
     return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
 
 
+# Random patterns for the leaves, the same for a leaf of either netlist
+# A positive weight ORs that many more words into each pattern and a negative one ANDs them, so
+# that wide conditions and the upper bits of counters also see both values.
+def weighted_leaves(seed, weight):
+    generator = random.Random(seed)
+    patterns = {}
+
+    def leaf_values(key):
+        key = (register_name(key[0]), key[1])
+        if key not in patterns:
+            word = generator.getrandbits(PATTERNS)
+            for _ in range(weight):
+                word |= generator.getrandbits(PATTERNS)
+            for _ in range(-weight):
+                word &= generator.getrandbits(PATTERNS)
+            patterns[key] = word
+        return patterns[key]
+
+    return leaf_values
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -226,19 +247,7 @@ def main():
             sys.exit(f"eco_cut: {name}/{pin} has no counterpart in the old netlist")
     changed = {}
     for weight in WEIGHTS:
-        generator = random.Random(weight)
-        leaf_patterns = {}
-
-        def leaf_values(key):
-            key = (register_name(key[0]), key[1])
-            if key not in leaf_patterns:
-                word = generator.getrandbits(PATTERNS)
-                for _ in range(weight):
-                    word |= generator.getrandbits(PATTERNS)
-                for _ in range(-weight):
-                    word &= generator.getrandbits(PATTERNS)
-                leaf_patterns[key] = word
-            return leaf_patterns[key]
+        leaf_values = weighted_leaves(weight, weight)
 
         old_values, old_visit = old.simulate(leaf_values)
         new_values, new_visit = new.simulate(leaf_values)
@@ -294,19 +303,7 @@ def main():
                   and name in layout.instances]
     kept = set(candidates)
     for weight in WEIGHTS:
-        generator = random.Random(1000 + weight)
-        leaf_patterns = {}
-
-        def layout_leaf(key):
-            key = (register_name(key[0]), key[1])
-            if key not in leaf_patterns:
-                word = generator.getrandbits(PATTERNS)
-                for _ in range(weight):
-                    word |= generator.getrandbits(PATTERNS)
-                for _ in range(-weight):
-                    word &= generator.getrandbits(PATTERNS)
-                leaf_patterns[key] = word
-            return leaf_patterns[key]
+        layout_leaf = weighted_leaves(1000 + weight, weight)
 
         old_values, old_visit = old.simulate(layout_leaf)
         layout_values, layout_visit = layout.simulate(layout_leaf)
