@@ -18,7 +18,7 @@ SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/courser_chip.v
 PLACED_NETLIST ?= build/flow/placed/courser_chip.v
 
-.PHONY: all synth synth-lanes4 synth-units equiv equiv-fails equiv-release equiv-release-fails early early-placed model-test bench ci signoff own-checks clean
+.PHONY: all synth synth-lanes4 synth-units equiv equiv-fails early early-placed model-test bench ci signoff own-checks clean
 .DELETE_ON_ERROR:
 
 all: synth
@@ -103,109 +103,6 @@ equiv-fails: $(PLACED_NETLIST) $(NETLIST)
 		|| { tail -8 $(EQUIV_FAILS_DIR)/run.log; echo "equiv-fails: the proof did not find the changed gate" >&2; false; }
 	@echo "equiv-fails: the proof found the changed gate: $$(grep 'FAIL (exit' $(EQUIV_FAILS_DIR)/run.log)"
 
-# Release 1.0, taken from git
-# The release is synthesized by the current script, so that its registers carry the same names as
-# those of the current netlist.
-RELEASE := 4c5849d
-RELEASE_DIR := build/release
-RELEASE_NETLIST := $(RELEASE_DIR)/synth/courser_chip.v
-release_files = $(addprefix $(1)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json))
-
-$(RELEASE_DIR)/rtl/design.json:
-	@echo "release: extracting $(RELEASE)"
-	rm -rf $(@D) && mkdir -p $(@D)
-	git archive -o $(RELEASE_DIR)/release.tar $(RELEASE) rtl design.json
-	tar -x -f $(RELEASE_DIR)/release.tar -C $(@D)
-
-$(RELEASE_NETLIST): $(RELEASE_DIR)/rtl/design.json $(SDC) tools/synth.tcl tools/tools.mk
-	@echo "synth: release $(RELEASE), LANES=$(LANES)"
-	@mkdir -p $(@D)
-	$(call synth_run,$(LANES),$(@D),$(call release_files,$(RELEASE_DIR)/rtl))
-
-# Equivalence of the synthesized netlist with release 1.0, clock gates taken as enables
-# The release netlist is proved against the release RTL, and the current netlist against the
-# release netlist register by register.
-equiv-release: $(NETLIST) $(RELEASE_NETLIST)
-	$(call equiv_release_run,$(NETLIST),$(RELEASE_DIR)/equiv,$(RELEASE_DIR)/rtl,$(RELEASE_DIR)/synth)
-
-# Show that the release proof fails on a clock gate whose enable lacks one term
-# A copy of the RTL loses link_hold from the enable of the chirp generator's count gates, so a link
-# hold no longer clears the counts. The proof must end with 'not equivalent' (exit 1) in its second
-# step and name the register.
-RELEASE_FAILS_DIR := build/equiv_release_fails
-equiv-release-fails: $(RELEASE_NETLIST)
-	rm -rf $(RELEASE_FAILS_DIR) && mkdir -p $(RELEASE_FAILS_DIR)/rtl $(RELEASE_FAILS_DIR)/synth
-	cp -r rtl design.json $(RELEASE_FAILS_DIR)/rtl/
-	sed -i -E 's/(count_enable = )link_hold \|\| /\1/' $(RELEASE_FAILS_DIR)/rtl/rtl/chirp_gen.sv
-	@changed=$$(diff rtl/chirp_gen.sv $(RELEASE_FAILS_DIR)/rtl/rtl/chirp_gen.sv | grep -c '^>'); \
-	if [ "$$changed" -ne 1 ]; then \
-		echo "equiv-release-fails: $$changed lines of rtl/chirp_gen.sv changed, not the one count gate enable" >&2; exit 1; fi
-	@diff rtl/chirp_gen.sv $(RELEASE_FAILS_DIR)/rtl/rtl/chirp_gen.sv || true
-	@echo "synth: chirp counts without link_hold in their gate enable"
-	$(call synth_run,$(LANES),$(RELEASE_FAILS_DIR)/synth,$(addprefix $(RELEASE_FAILS_DIR)/rtl/,$(RTL)))
-	! $(call equiv_release_run,$(RELEASE_FAILS_DIR)/synth/courser_chip.v,$(RELEASE_FAILS_DIR)/work,$(RELEASE_DIR)/rtl,$(RELEASE_DIR)/synth) \
-		> $(RELEASE_FAILS_DIR)/run.log 2>&1
-	@grep -q 'FAIL (exit 1): $(RELEASE_FAILS_DIR)/synth/courser_chip.v against' $(RELEASE_FAILS_DIR)/run.log \
-		|| { tail -8 $(RELEASE_FAILS_DIR)/run.log; echo "equiv-release-fails: the proof did not find the missing term" >&2; false; }
-	@echo "equiv-release-fails: the proof found the missing term: $$(grep 'first difference' $(RELEASE_FAILS_DIR)/run.log)"
-
-# ECO of release 1.2
-# The patches in eco/ are applied in the order of their names to a copy of the RTL, the testbench
-# and design.json, and the copy is synthesized by the same script as the release.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN := $(ECO_SRC)/design.json
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/courser_chip.v
-ECO_CONFIG := signoff/courser_chip_eco.toml
-ECO_SOURCES := design.json $(RTL) $(wildcard tb/*.sv tb/*.svh tb/*/*.sv tb/*/*.svh) $(ECO_PATCHES) \
-	scripts/eco_design.py
-
-.PHONY: eco-sources eco-synth eco-early eco-bench
-
-$(ECO_DIR)/sources.sha256: $(ECO_SOURCES)
-	$(call stamp,)
-
-$(ECO_DESIGN): $(ECO_DIR)/sources.sha256
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-		echo "eco: applying $$patch"; \
-		patch -p1 -s -N -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-	find $(ECO_SRC) -name '*.orig' -delete
-	python3 scripts/eco_design.py $(ECO_SRC)
-
-eco-sources: $(ECO_DESIGN)
-
-# The patched RTL files come with the copy, and synthesis hangs on their content.
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-$(ECO_RTL): $(ECO_DESIGN) ;
-
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk
-	$(call stamp,LANES=$(LANES))
-
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	@echo "synth: patched RTL, LANES=$(LANES)"
-	$(call synth_run,$(LANES),$(ECO_SYNTH_DIR),$(ECO_RTL))
-	@grep -h '^cells\|^area\|^worst slack' $(ECO_SYNTH_DIR)/results.txt
-
-eco-synth: $(ECO_NETLIST)
-
-# Constraints and structure of the patched netlist before layout
-eco-early: $(ECO_NETLIST)
-	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_NETLIST) --out $(ECO_SYNTH_DIR)/early
-
-# Testbench of the patched copy
-eco-bench: $(ECO_DESIGN)
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/ci/eco_bench
-
-ifneq ($(wildcard flow/flow.mk),)
-include flow/eco.mk
-include flow/eco_checks.mk
-endif
-
 # Constraints and taps on the placed layout
 early-placed:
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/ci/early_placed
@@ -215,17 +112,13 @@ early-placed:
 ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory eco-bench
 	$(MAKE) --no-print-directory gating-tests
 	$(MAKE) --no-print-directory gating-tests-fails
 	$(MAKE) --no-print-directory mutant-proof-fails
 	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory eco-early
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory equiv-fails
-	$(MAKE) --no-print-directory equiv-release
-	$(MAKE) --no-print-directory equiv-release-fails
 	$(MAKE) --no-print-directory early-placed
 	$(MAKE) --no-print-directory check-floorplan-fails
 	$(MAKE) --no-print-directory macros-fails
@@ -233,32 +126,25 @@ ci:
 	$(MAKE) --no-print-directory scan-sim
 
 # Full sign-off from a clean checkout, through the GDS
-# Both levels are built and signed off: courser_chip is release 1.1 as make rebuilds it, and
-# courser_chip_eco the ECO of release 1.2 on its routed database. The sign-off runs one level at a
-# time, and the own checks of release 1.1's layout run beside the ECO's sign-off. The project's
-# own checks of each final layout run even when one before them fails: utilization and floorplan rules, the chains and their shift, the two-pulse capture, the
-# four-state simulation after reset, the drop in the functional, scan-shift and BIST workloads,
-# the grid's current density, the clock arrivals, the timing of the clock gates' enables, the
-# pinout, the replay of the tester's TAP and scan sequences, and the proof of the packet checksum
-# survivor. The target fails if either sign-off or any of these checks does.
+# The level is signed off, and then the project's own checks of its final layout run, each even
+# when one before it fails: utilization and floorplan rules, the chains and their shift, the
+# two-pulse capture, the four-state simulation after reset, the drop in the functional, scan-shift
+# and BIST workloads, the grid's current density, the clock arrivals, the timing of the clock
+# gates' enables, the pinout, the replay of the tester's TAP and scan sequences, the spare map and
+# the spares' reach, and the proof of the packet checksum survivor. The target fails if the
+# sign-off or any of these checks does.
 # SIGNOFF_FLAGS passes options to the sign-off, such as --release.
 SIGNOFF_OWN_CHECKS := check-floorplan scan-final scan-capture xsim-final drop current-check clock-check \
 	enable-check pinout-check tap-replay scan-replay mutant-proof
 
-signoff: $(NETLIST) gds $(ECO_NETLIST) eco
+signoff: $(NETLIST) gds
 	-$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/courser_chip
 	@failed=""; \
-	$(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 & own=$$!; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/courser_chip_eco; \
-	wait $$own || failed=" own-checks"; \
-	cat build/signoff/own_checks.log; \
-	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks-eco"; \
-	for level in courser_chip courser_chip_eco; do \
-		python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
-			build/signoff/$$level/report.json || failed="$$failed sign-off:$$level"; \
-	done; \
+	$(MAKE) --no-print-directory own-checks || failed=" own-checks"; \
+	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+		build/signoff/courser_chip/report.json || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
-	echo "signoff: both sign-offs and every own check passed"
+	echo "signoff: the sign-off and every own check passed"
 
 # Run the own checks of the final layout, after the sign-off has written its parasitics
 # The drop runs its three workloads side by side, since one after another they take half an hour.

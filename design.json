@@ -46,7 +46,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=bist", "+test=bist_fault +bist_fault=5",
-                 "+test=bist_fault +bist_fault_mask=7C0 +bist_port_a_fault_mask=15 +bist_port_b_fault_mask=2A",
+                 "+test=bist_fault +bist_fault_mask=7C0 +bist_port_a_fault_mask=15 +bist_port_b_fault_mask=2A +bist_probe_side=1",
                  "+test=config", "+test=resets +seed=1", "+test=resets +seed=2", "+test=lost_hops", "+test=restart_run", "+test=tones",
                  "+test=jtag"]
   },

@@ -1,8 +1,7 @@
 # Courser-CSD hand-off views
 
-# The views of release 1.2 come from the ECO's final layout; HANDOFF_FINAL=$(FINAL_DIR) gives
-# release 1.1's.
-HANDOFF_FINAL ?= $(CURDIR)/build/eco/final
+# The views come from the final layout; HANDOFF_FINAL names another folder of final results.
+HANDOFF_FINAL ?= $(FINAL_DIR)
 HANDOFF_DIR := $(CURDIR)/build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_DEF := $(HANDOFF_FINAL)/courser_chip.def
@@ -53,7 +52,7 @@ handoff: handoff-views
 handoff-views: $(HANDOFF_VIEWS)
 
 # Hash the routed results
-# The hand-off takes the layout as make route and make gds, or make eco, left it and never rebuilds it, so the
+# The hand-off takes the layout as make route and make gds left it and never rebuilds it, so the
 # stages below hang on these hashes rather than on the layout's own rules.
 .PHONY: handoff-force
 handoff-force:

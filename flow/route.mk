@@ -90,7 +90,7 @@ hold: $(FLOW_RESULTS)/5_4_hold.odb
 
 # Extract, report and write the final DEF and netlist
 # The flow's metal fill is not used, so the repaired database stands for its result.
-# FINAL_DB is the variant's last database: the hold repair's here, the ECO's last stage there.
+# FINAL_DB is the variant's last database, the hold repair's unless a later stage names its own.
 FINAL_DB ?= $(FLOW_RESULTS)/5_4_hold.odb
 
 $(FLOW_RESULTS)/6_final.def: $(FINAL_DB)

@@ -138,7 +138,12 @@ reason = "synthesis joins each channel's pair parity with bit 0 of its equal fre
 patch = "tests/cases/faults/table_shift_write.patch"
 fails = "bench:run/test=jtag"
 
-# Workload power of release 1.1 at the typical corner, with the clock gates in
+# The status counters' gate must open for a table write that the BIST refuses
+[[fault]]
+patch = "tests/cases/faults/status_gate_term.patch"
+fails = "bench:run/test=bist"
+
+# Workload power at the typical corner, with the clock gates in
 [[goal]]
 figure = "power_mw"
 max = 70
