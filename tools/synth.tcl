@@ -71,6 +71,40 @@ if {[dict get $settings lanes] ne ""} {
 }
 read_rtl -top $top {*}$parameters {*}$files
 
+# Keep the enables that a metal-only fix would change
+# Every clock gate's enable and every counter's increment enable stays a net of its own under its
+# RTL name, so that a later fix can find it in the layout and change its driver alone. A name that
+# matches no net stops the run.
+set kept_nets {
+  u_core.u_cfg.packet_enable u_core.u_cfg.control_enable u_core.u_cfg.records_enable
+  u_core.u_cfg.status_enable u_core.u_chirp.count_enable u_core.u_chirp.queue_enable
+  u_core.u_delay.queue_enable u_core.u_delay.channel_enable u_core.u_sched.queue_enable
+  u_core.u_sched.stored_enable u_core.u_sched.bank_enable u_core.u_bist.march_enable
+  u_core.u_bin_store.g_collar*.u_collar.read_enable u_core.u_delay.g_collar*.u_collar.read_enable
+  u_core.u_framer.u_queue_collar.read_enable u_core.u_table.u_collar.read_enable
+  u_core.u_peak.stream_enable u_core.u_peak.pass_info_enable u_core.u_peak.hold_enable
+  u_core.u_peak.best_enable u_core.u_peak.finish_enable u_core.u_peak.tested_enable
+  u_core.u_peak.pass_enable u_core.u_peak.track_enable u_core.u_peak.record_enable
+  u_core.u_peak.u_refine.refine_enable u_core.u_framer.hold_enable u_core.u_framer.queue_enable
+  u_core.u_framer.shift_enable u_core.u_link.entry_enable u_core.u_link.word_enable
+  u_core.lost_valid u_core.u_cfg.issue_restart u_core.u_cfg.malformed_event
+  u_core.u_cfg.do_table_write u_core.u_cfg.table_locked u_core.u_cfg.table_refused
+  u_core.record_drop u_core.det_valid u_core.u_cfg.payload_word u_core.u_chirp.take
+  u_core.u_delay.pair_done u_core.u_delay.pop u_core.u_sched.enqueue u_core.u_sched.issue
+  u_core.u_bist.element_end u_core.u_framer.write_enable u_core.u_framer.read_enable
+  u_core.u_link.write_enable u_core.u_link.read_enable
+}
+set kept_count 0
+foreach name $kept_nets {
+  set nets [get_nets -quiet $name]
+  if {[llength $nets] == 0} {
+    error "synth: no net $name to keep"
+  }
+  set_dont_touch $nets
+  incr kept_count [llength $nets]
+}
+puts "synth: $kept_count enable nets kept"
+
 # Read the flow constraints in functional mode
 unset -nocomplain ::env(SIGNOFF_MODE)
 read_sdc constraints/flow.sdc
