@@ -5,6 +5,7 @@ include tests/xsim.mk
 include tests/duty.mk
 include tests/gating.mk
 include tests/mutants.mk
+include tests/cut_trial.mk
 .DEFAULT_GOAL := all
 
 LANES ?= 2
@@ -123,6 +124,8 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan-fails
 	$(MAKE) --no-print-directory macros-fails
 	$(MAKE) --no-print-directory check-chains
+	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(PLACED_DEF)
+	$(MAKE) --no-print-directory spare-check-fails SPARE_DEF=$(PLACED_DEF)
 	$(MAKE) --no-print-directory scan-sim
 
 # Full sign-off from a clean checkout, through the GDS
@@ -135,7 +138,7 @@ ci:
 # sign-off or any of these checks does.
 # SIGNOFF_FLAGS passes options to the sign-off, such as --release.
 SIGNOFF_OWN_CHECKS := check-floorplan scan-final scan-capture xsim-final drop current-check clock-check \
-	enable-check pinout-check tap-replay scan-replay mutant-proof
+	enable-check pinout-check tap-replay scan-replay spare-check spare-reach mutant-proof
 
 signoff: $(NETLIST) gds
 	-$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/courser_chip

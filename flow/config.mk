@@ -36,6 +36,7 @@ export CORNERS = slow fast
 export DIE_AREA = 0 0 2800 2480
 export CORE_AREA = 350.40 351.54 2452.00 2131.92
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/core_size.tcl
+export CORE_WIDTH = 1905.12
 
 # Pad ring
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
@@ -55,6 +56,14 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/keepouts.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pad_straps.tcl
+
+# Spare cells
+# Islands of spare gates, ties and one scan flop stand on a grid of SPARE_PITCH snapped to the free
+# rows, and more are added until every free place lies within SPARE_REACH of one. They are placed
+# and fixed ahead of global placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_PITCH = 220
+export SPARE_REACH = 150
 
 # Placement
 export PLACE_DENSITY = 0.60

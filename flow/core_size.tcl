@@ -30,8 +30,16 @@ set core_height [expr {$core_top - $core_bottom}]
 set free_needed [expr {$cell_area / $target_utilization}]
 set width [expr {($free_needed + $macro_area) / ($core_height * 15.0 / 16.0)}]
 set width [expr {ceil($width / $site_width) * $site_width}]
-puts [format "core_size: cells %.0f um2, macros %.0f um2, core %.2f by %.2f um" \
-  $cell_area $macro_area $width $core_height]
+puts [format "core_size: cells %.0f um2, macros %.0f um2, core %.2f by %.2f um for %.0f%%" \
+  $cell_area $macro_area $width $core_height [expr {100.0 * $target_utilization}]]
+
+# Keep the floorplan of the earlier releases
+# The re-spin keeps the core that the first netlist sized (1,905.12 um), so that macros, bands and
+# pads stay where they were. The width that this netlist asks for is only reported.
+set width $::env(CORE_WIDTH)
+set free_area [expr {$width * $core_height * 15.0 / 16.0 - $macro_area}]
+puts [format "core_size: core kept at %.2f um, cells fill %.1f%% of the free area" \
+  $width [expr {100.0 * $cell_area / $free_area}]]
 if {$width > $widest_core} {
   error [format "core_size: the core needs %.0f um of width, the pad ring leaves %.0f; the die must grow" \
     $width $widest_core]

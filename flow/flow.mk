@@ -52,9 +52,13 @@ $(FLOW_STAMPS)/place: flow/placed.tcl flow/clock_latency.tcl
 	rm -f $(FLOW_RESULTS)/3_5_place_dp.odb
 	@mkdir -p $(@D) && touch $@
 
+$(FLOW_STAMPS)/spares: flow/spares.tcl flow/scan_stitch.tcl
+	rm -f $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
+	@mkdir -p $(@D) && touch $@
+
 flow-inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
 		$(FLOW_STAMPS)/synth $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/macros $(FLOW_STAMPS)/pdn \
-		$(FLOW_STAMPS)/place
+		$(FLOW_STAMPS)/place $(FLOW_STAMPS)/spares
 	@test -n "$(OPENROAD_EXE)" || { echo "flow: the place-and-route tool is not installed" >&2; false; }
 	@test -d "$(FLOW_HOME)" || { echo "flow: FLOW_HOME is not set" >&2; false; }
 
@@ -165,3 +169,5 @@ include flow/tester.mk
 include flow/handoff.mk
 include flow/drop.mk
 include flow/pinout.mk
+include flow/spares.mk
+include flow/base_trial.mk

@@ -140,10 +140,15 @@ result notch_grid [expr {$notch_shapes == 0}] "$notch_shapes supply shapes in th
 # points so far, which the tolerance of 4 points leaves room for.
 set cell_area 0.0
 set scan_area 0.0
+set spare_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   if {[regexp {^sg13g2_sdfrbp(q?_[0-9])$} [$master getName] -> suffix]} {
     set plain [$db findMaster sg13g2_dfrbp$suffix]
     set scan_area [expr {$scan_area + $area - [um [$plain getWidth]] * [um [$plain getHeight]]}]
@@ -158,11 +163,11 @@ foreach inst $macros {
 }
 set free_area [expr {$core_area - $notch_area - $macro_area}]
 set placed_pct [expr {100.0 * $cell_area / $free_area}]
-set start_pct [expr {100.0 * ($cell_area - $scan_area) / $free_area}]
-puts [format "check_floorplan: core %.0f um2, notch %.0f, macros %.0f, free %.0f, cells %.0f (scan twins add %.0f)" \
-  $core_area $notch_area $macro_area $free_area $cell_area $scan_area]
+set start_pct [expr {100.0 * ($cell_area - $scan_area - $spare_area) / $free_area}]
+puts [format "check_floorplan: core %.0f um2, notch %.0f, macros %.0f, free %.0f, cells %.0f (scan twins add %.0f, spares %.0f)" \
+  $core_area $notch_area $macro_area $free_area $cell_area $scan_area $spare_area]
 result utilization [expr {abs($start_pct - $target_pct) <= $tolerance_pct}] \
-  [format "%.1f%% without the scan twins, %.1f%% as placed, %.0f%% +- %.0f wanted" \
+  [format "%.1f%% without the scan twins and spares, %.1f%% as placed, %.0f%% +- %.0f wanted" \
     $start_pct $placed_pct $target_pct $tolerance_pct]
 
 # Check the pad sides
