@@ -6,8 +6,11 @@
 # sign-off read scan_in[3] into chain 3 at -0.017 ns in shift mode at the fast corner. This stage
 # reads the routed database, extracts its wires, and puts delay cells ahead of each endpoint whose
 # hold slack lies below ROUTED_HOLD_MARGIN, as long as its setup slack keeps SETUP_SLACK_MARGIN.
-# It then routes the new cells' nets, fills the rows again and reports every repaired endpoint on
-# the wires extracted once more.
+# The same paths can come out of routing short of setup instead, behind the delay cells that hold
+# repair put in ahead of routing (scan_in[2] into chain 2 at -0.049 ns), so each endpoint below
+# SETUP_SLACK_MARGIN then has its largest delay cells taken down a size while its hold stays above
+# ROUTED_HOLD_MARGIN. The stage then routes the changed cells' nets, fills the rows again and
+# reports every repaired endpoint on the wires extracted once more.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -39,6 +42,23 @@ foreach name $endpoints {
     lappend repaired $name
   }
 }
+
+# Trade hold for setup behind delay cells
+set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 10000 \
+  -endpoint_path_count 1 -sort_by_slack]
+puts [format "route_hold: %d endpoints below %.3f ns of setup slack" [llength $ends] $setup_margin]
+foreach end $ends {
+  set name [get_full_name [get_property $end endpoint]]
+  if {[llength [get_pins -quiet $name]] && [trim_setup_at $name $margin $setup_margin $cells route_hold]} {
+    lappend repaired $name
+  }
+}
+
+# Repair setup on the extracted wires
+# Repair ahead of routing times wires from their global routes, and a long net behind a small
+# gate came out of routing with a slew of 1.6 ns and 0.5 ns short of setup in a lane. Buffering
+# and sizing on the extracted wires mends such nets; the changed nets are routed again below.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -verbose
 
 # Place the new cells and route their nets
 route_new_cells $before {} route_hold 5_4_hold_drc.rpt

@@ -115,9 +115,9 @@ proc repair_hold_at {name margin setup_margin cells most_cells stage} {
   set added {}
   set reason "met"
   set dbu [$block getDbUnitsPerMicron]
-  set location [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
-  set x [expr {[lindex $location 0] / double($dbu)}]
-  set y [expr {[lindex $location 1] / double($dbu)}]
+  set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
   while {$hold < $margin} {
     if {[llength $added] == $most_cells} {
       set reason "short after $most_cells cells"
@@ -175,8 +175,10 @@ proc route_new_cells {before rewired stage drc_report} {
   }
   set statuses [dict create]
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-      dict set statuses [$inst getName] [$inst getPlacementStatus]
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      dict set statuses $name [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
   }
@@ -265,4 +267,63 @@ proc route_again {before rewired {stage route_repair}} {
   global_route -end_incremental
   puts "$stage: routing [dict size $nets] touched nets again"
   detailed_route {*}$::all_args
+}
+
+# Trade hold slack for setup at an endpoint behind delay cells
+# The scan inputs' first flops lie between a setup bound of one core clock period less the input
+# delay and a hold check against the full clock tree at the fast corner, and delay cells slow by
+# about 2.8 times more at the slow corner than at the fast one. Hold repair ahead of routing can
+# leave such a path short of setup. Each step takes the largest delay cell on the worst setup
+# path one size down, and is undone if hold would fall below its margin.
+proc trim_setup_at {name hold_margin setup_margin cells stage} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set pin [get_pins $name]
+  set setup [end_slack $pin max]
+  set hold [end_slack $pin min]
+  set start $setup
+  set changed {}
+  set reason "met"
+  while {$setup < $setup_margin} {
+    set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1 \
+      -endpoint_path_count 1] 0]
+    set candidates {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell] == 0} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set size [lsearch -exact $cells [[$inst getMaster] getName]]
+      if {$size > 0 && [lsearch -exact $candidates $inst] < 0} {
+        lappend candidates [list $size $inst]
+      }
+    }
+    set stepped 0
+    foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
+      lassign $candidate size inst
+      set old [[$inst getMaster] getName]
+      $inst swapMaster [$db findMaster [lindex $cells [expr {$size - 1}]]]
+      set trial_hold [end_slack $pin min]
+      if {$trial_hold < $hold_margin} {
+        $inst swapMaster [$db findMaster $old]
+        continue
+      }
+      lappend changed "[$inst getName] $old to [[$inst getMaster] getName]"
+      set hold $trial_hold
+      set setup [end_slack $pin max]
+      set stepped 1
+      break
+    }
+    if {!$stepped} {
+      set reason "bound by hold"
+      break
+    }
+  }
+  puts [format "%s: %s setup %.3f -> %.3f ns, hold %.3f ns, %s; %s" $stage $name $start $setup $hold \
+    [expr {[llength $changed] ? [join $changed ", "] : "no cell"}] $reason]
+  return [llength $changed]
 }
