@@ -4,8 +4,8 @@ Design review
 The plan was reviewed twice before design work, each time by reading the requirements and the
 plan and working concrete cases through them. The first review gave findings R1 to R8, the second
 S1 to S6. The restart, tracker and BIST changes were reviewed the same way afterwards, and gave
-T1 to T6. The clock gating of release 1.1 and the functional ECO of release 1.2 have sections
-of their own below. Every finding below holds for the plan as it was. The table gives the failing
+T1 to T6. The clock gating of release 1.1, the functional ECO of release 1.2 and the re-spin of
+release 1.3 have sections of their own below. Every finding below holds for the plan as it was. The table gives the failing
 case, the change made, and the test or run that covers it. A cover marked *not run yet* names a
 check that has not been run.
 
@@ -498,3 +498,148 @@ patched core (or by reading, where marked):
 
 The review did not check the layout, the ECO's timing or drop, the cut script's patterns, the
 equivalence proof, gate-level simulation or power.
+
+Re-spin with spare cells (release 1.3)
+--------------------------------------
+
+The re-spin of release 1.3 and its spare cells were reviewed twice in the same way. The first
+review read the requirements, the plan of the re-spin and the metal-only ECO that follows it, the
+route and ECO make files, the ECO level's configuration, the run records of placement and the
+ECO and the sign-off's notes on its frozen check, and ran nothing. It gave M1 to M5, which were
+taken into the plan before the spares were written. The second review read the requirements and
+the plan's Spare cells and Test sections, checked facts in the RTL, the spare and stitch scripts
+and the first placed layout with spares, and ran small scripts over that layout's DEF, chain map
+and the kit's views. It gave N1 to N7, and the plan and the spare script were changed before the
+layout that was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A base made of the placed cells alone forbids the repairs after routing that closed hold
+       and the SRAM lead (antenna diodes, decaps, lead trims and the delay cell that took
+       ``scan_in[3]`` from -0.017 to +0.019 ns), and the 1.2 ECO's stages take out fill and add
+       diodes and delay cells, each a change of the base.
+     - high
+     - The base is every cell of 1.3's whole flow, repairs after routing and fill included. A
+       metal-only stage routes only, meets an antenna by a change of layer and a hold miss with a
+       spare buffer, and takes out no fill.
+     - The base-layer trial: one net routed again on 1.3's routed database, the GDS merged and
+       filled again, and the frozen check with ``base_layers`` against 1.3 (``make
+       base-layer-trial``, ``runs/respin.rst``).
+   * - M2
+     - With 1.2's function in ``rtl/``, the proof of the netlist against release 1.0 fails on
+       every landing, since ``TABLE_DISCARDS`` and the status gate's enable differ from 1.0.
+     - high
+     - 1.3's netlists are proved against the sources, which the lock shows to be release 1.2's
+       patched RTL. The proof against 1.0 stays with release 1.2's commit.
+     - ``make equiv`` and ``make equiv-fails`` in CI, the sign-off's ``equiv`` and ``rtl``
+       checks of the final netlist.
+   * - M3
+     - A fix in the TAP that needs one register has only core-clock spares. Moved to ``tck``,
+       that flop sits in a core run of its chain with no lockup latch, and with 1.9 to 2.9 ns of
+       core tree against a shallow ``tck`` tree its bit reaches the next core flop before its
+       edge, missing hold in shift by more than a nanosecond.
+     - high
+     - Islands beside the TAP and the sample link hold a spare flop of that clock, stitched into
+       that domain's run of its chain. The report port registers are out of metal-only reach.
+     - ``make check-chains``, ``make scan-final`` and ``make spare-check`` (flop clocks and
+       chains) on the final layout.
+   * - M4
+     - A fix register that needs the core reset must move ``RESET_B`` onto the reset tree, whose
+       leaves hold eight loads. In 1.2 a tap of the nearest branch gave nine loads, and a longer
+       tap took recovery at ``bist_sel[0]`` from +0.879 to -0.130 ns, and a metal-only fix can add
+       no buffer.
+     - high
+     - Every spare flop's reset is wired in the base to its domain's reset after the test-mode
+       bypass, before placement, so the reset tree is built and signed off with it as a load.
+     - The sign-off's recovery and removal checks in every mode and corner, and ``make
+       spare-check`` (flop resets).
+   * - M5
+     - The 1.2 cut rule gives 108 to 138 cells for a one-term change, since all 16 count D inputs
+       become cut pins, while an island holds about a dozen cells.
+     - high
+     - The metal-only cut is the fewest new nets of the layout's netlist, proved by the
+       equivalence. Synthesis keeps every gate enable and every counter's event as a named net.
+     - The cut trial on 1.3's netlist (``make cut-trial``, ``runs/cut_trial.rst``).
+   * - N1
+     - A fix that adds a term to the LOST_HOPS count alone finds ``u_core.lost_valid`` shared by
+       the count (31 pins, only 14 of them on nets of the count alone), the lost record, its
+       pending registers and two gate enables. Re-driving whole nets needs at least nine gates
+       with the term, more than one island, and re-driving ``lost_valid`` itself would also issue
+       lost records.
+     - medium
+     - The plan states that the kept nets are events, not every counter's own select, and that a
+       cut net may take only some of an existing net's loads. The LOST_HOPS case then takes two
+       new nets and five cells of one island.
+     - The plan (Spare cells, Cut for a metal-only fix). The cut trial covers a term on the
+       MALFORMED count, whose event feeds only its count and the status gate; the LOST_HOPS case
+       was not run.
+   * - N2
+     - The FIFO's read side (25 flops) is reset by ``link_rst_n``, the core reset and the link's
+       own, which no spare flop had. A new read-side bit on a core-reset spare keeps its value
+       when ``smp_rst_n`` is pulsed alone, and the equivalence fails on its reset.
+     - medium
+     - The island beside the FIFO holds a core-clock spare flop on the link's reset.
+     - ``make spare-check`` (flop resets, the link flop) and the sign-off's recovery checks.
+   * - N3
+     - The second ``tck`` spare stood by the ``tck`` pad, 995 um from the nearest TAP flop, and
+       chain 2 ran 799 um to it and 1,414 um back.
+     - medium
+     - The ``tck`` spare goes only to the island nearest the macros' centre, which lies 56 um from
+       the TAP. The ``smp_clk`` spare moved in the same way from the ``smp_clk`` pad to the island
+       beside the FIFO, where the sample link's ``smp_clk`` flops stand.
+     - ``make spare-reach`` (distance from the TAP's flops to the ``tck`` spare and from the
+       ``smp_clk`` flops to theirs) on the final layout.
+   * - N4
+     - The frozen check's ``base_layers`` compares cells and places, not shapes, so a metal-only
+       run that moved a TopMetal1 strap would pass. The plan listed Cont among the layers a fix
+       may change, yet Cont lies below Metal1 and no pin needs it.
+     - medium
+     - A fix changes Metal1 to Metal5 and Via1 to Via4 only. A metal-only level keeps the layers
+       up to Cont and from TopVia1 up under ``layers`` besides ``base_layers``.
+     - The base-layer trial's configuration keeps those layers as well (``runs/respin.rst``).
+   * - N5
+     - The Test section said that a lockup latch stands at every change of clock, yet chain 2 runs
+       from the TAP's falling-edge flops into the core run with none.
+     - low
+     - The Test section states the exception: a falling-edge run into a rising-edge one is a
+       half-cycle step already, and a latch there would lose a shift.
+     - ``make check-chains`` and ``make scan-final``.
+   * - N6
+     - The estimate's clock power of 0.45 mW does not follow from 5.1 uW a flop, and the
+       utilization of this netlist is 51.6%, not 52.0%.
+     - low
+     - The estimate was corrected (and taken again after N2 and N3 changed the islands).
+     - The sign-off's workload power of the final layout (``runs/respin.rst``).
+   * - N7
+     - An island holds one flop and one mux, so a 16-bit register or stage takes 16 islands, the
+       16th of them 550 to 800 um from the unit.
+     - low
+     - The plan states that an island serves a fix of one bit and that wider registers are out of
+       metal-only reach.
+     - The plan (Spare cells, Islands).
+
+The second review's cases that held, by its scripts over the placed layout or by reading:
+
+* The counts, areas and leakage of the estimate, the tie cells' fanout (8 at most after
+  stitching), and chains within one flop of each other with no latch added by the spares.
+* Every spare input is driven, every spare flop's clock, reset and scan enable come from the
+  stated sources, and D tied low with a reset to 0 leaves capture known.
+* The spares' open outputs and unloaded tie-high cells raise nothing in the sign-off's structure
+  checks, and a spare flop held by ``scan_en`` at 0 is neither a compared point nor an orphan in
+  its equivalence (both by reading).
+* The Activ and GatPoly fill follows the cell outlines alone, and the kit's TopMetal fill reads
+  only its own layers, so a change of Metal1 to Metal5 cannot change them.
+* No island stands in the notch, a partial blockage or a channel between macros.
+* Every logic cell lay within 150.5 um of a spare cell and within 159.5 um of an island's centre.
+* The MALFORMED count trial needs two cells of one island, 56 um from its event's driver.
+
+The review did not check timing with the spares after the clock tree and routing, the routed
+layout, the GDS fill, antennas on new nets or the drop.

@@ -22,8 +22,8 @@ Bond pads           70 by 70 um on TopMetal2, 70 to 140 um in from the die edge,
                     centres 105 um from the edge
 Pad cells           80 by 180 um, 140 to 320 um in from the die edge
 Corner cells        180 by 180 um, one in each corner of the ring
-Core                453.12 to 2,348.64 in x, 351.54 to 2,131.92 in y
-Notch               1,874.76 to 2,348.64 in x, 1,686.83 to 2,131.92 in y
+Core                448.32 to 2,353.44 in x, 351.54 to 2,131.92 in y
+Notch               1,877.16 to 2,353.44 in x, 1,686.83 to 2,131.92 in y
 =================== ================================================================
 
 Each bond pad sits straight outside its pad cell. Pads stand in 80 um slots, so bond pads on the
@@ -253,8 +253,8 @@ smp_rst_n
 step                                Name of the step, such as ``bypass`` or ``bist_status``
 =================================== =============================================================
 
-The flush shifts 0011 repeated into every chain for twice the longest chain, 2,366 cycles at
-25 MHz, and compares 9,467 ``scan_out`` bits. Chain n starts n bits into the pattern, so
+The flush shifts 0011 repeated into every chain for twice the longest chain, 2,382 cycles at
+25 MHz, and compares 9,531 ``scan_out`` bits. Chain n starts n bits into the pattern, so
 neighbouring chains carry different sequences. Apply the first line's levels at least 200 ns
 before its first clock edge.
 
@@ -276,20 +276,44 @@ differs from what its generator writes.
 Release differences
 -------------------
 
-Release 1.2 differs from release 1.1 in one behaviour: a table write that a BIST run refuses at
-the table's port is counted in ``TABLE_DISCARDS`` (Courser-CSD interface, sections Configuration
-packets and Release differences). The change was made as an ECO on release 1.1's routed layout.
-The die, the pads, the pinout, the floorplan, the scan chains and the clock tree are the same, and
-so are the tester's files. About a hundred cells of the configuration unit were added and 47
-removed (Courser-CSD specification, section Functional ECO).
+Release 1.3 has the function of release 1.2, bit for bit, built by the whole flow on the same
+floorplan, pads and pinout. Its cells, clock tree, scan chains and tester files are new, and its
+base holds spare cells (below). Release 1.2 differs from release 1.1 in one behaviour: a table
+write that a BIST run refuses at the table's port is counted in ``TABLE_DISCARDS`` (Courser-CSD
+interface, sections Configuration packets and Release differences). That change was made as an
+ECO on release 1.1's routed layout, whose die, pads, pinout, chains, clock tree and tester files
+release 1.2 kept.
+
+Spare cells
+-----------
+
+The base of release 1.3 holds 61 islands of spare cells, so that a logic fix after tapeout can be
+made in Metal1 to Metal5 and Via1 to Via4 alone (Courser-CSD specification, section Spare cells).
+``doc/spare_map.csv``, also handed off as ``courser_chip_spares.csv``, lists every spare with its
+type, clock, island and place. A metal-only fix uses them as follows:
+
+1. Synthesize the patched RTL and find the cut in the routed netlist, the fewest new nets whose
+   drivers make it equal to the patched netlist (``make cut-trial`` shows the method on a sample
+   change). Gate enables and counted events keep their RTL names in the netlist.
+2. Map each new driver onto spare gates near its loads, from the map. A spare gate's inputs come
+   off its island's tie-low net, and its output is open. A new state bit takes a spare flop of
+   the right domain: it is already on its clock tree, reset and scan chain, so only its D and Q
+   are wired. A flop that needs no reset moves ``RESET_B`` to its island's tie-high cell.
+3. Route only the changed nets again. No cell is added, moved, removed or resized, and no fill
+   cell is taken out. Meet an antenna on a new net by a change of layer and a hold miss with a
+   spare buffer.
+4. Sign the fix off as its own level, with ``[frozen]`` keeping ``base_layers``, ``ports``,
+   ``pins``, ``pin_order``, ``outline`` and ``clock_tree``, the layers up to Cont and from TopVia1
+   up, and the spares that it connects named under ``except``.
+
+The report port registers, the clock trees and gates, falling-edge and synchronizer flops, and
+registers wider than a bit or two are out of metal-only reach.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff`` from the routed layout of release
-1.2, which ``make eco`` leaves in ``build/eco/final``, and then reads each one back. With
-``HANDOFF_FINAL=build/flow/final`` it writes release 1.1's instead, from the layout that ``make
-route`` and ``make gds`` leave there. It never starts the layout itself, and each view is written
+``make handoff`` writes the views below into ``build/handoff`` from the routed layout that ``make
+route`` and ``make gds`` leave in ``build/flow/final``, and then reads each one back. It never starts the layout itself, and each view is written
 again only when the routed layout or the view's own script or constraints change. It stops when
 the GDS is older than the routed DEF, because the GDS has then not followed the last routing. Every run is pinned to three CPUs
 (``HANDOFF_CPUS``, default 12-14, and ``HANDOFF_THREADS``).
@@ -302,6 +326,8 @@ courser_chip.v                     Netlist without fill, decap, bond pads, I/O f
 courser_chip_pwr.v                 Netlist of every instance, with supply connections
 courser_chip.lef                   Abstract: the die outline, the bond pads as pins, and every
                                    layer in use blocked over the die
+courser_chip_spares.csv            Spare map of the routed layout, which must equal
+                                   ``doc/spare_map.csv``
 sdc/courser_chip_MODE.sdc          Constraints of each mode (func, shift, capture, bist), with
                                    the mode's case analysis and propagated clocks
 lib/courser_chip_CORNER.lib        Timing view of the func mode at slow_1p08V_125C,

@@ -400,8 +400,10 @@ Test
 
 Every flip-flop becomes a scan flop in one of eight chains, stitched by location after the first
 global placement and balanced to within one flop. A lockup latch (``sg13g2_dllrq_1``) sits
-wherever a chain passes from one clock domain to another, and no chain ends on a synchronizer's
-first stage. Gated flops are on the chains of their clock, and every gate is open in shift, so
+wherever a chain passes from one clock domain or edge to another, except from a falling-edge flop
+to a rising-edge one (the TAP's ``tck`` run into the core run of chain 2). That step is already a
+half-cycle path, and a latch there would lose a shift. No chain ends on a synchronizer's first
+stage. Gated flops are on the chains of their clock, and every gate is open in shift, so
 every flop is clocked on every shift cycle. The scan ports stand in the RTL with ``scan_out``
 tied low, and are wired by the stitching.
 
@@ -447,119 +449,201 @@ TAP clears BIST_CTRL when done rises, so the sequence leaves no request that a l
 Functional ECO (release 1.2)
 ----------------------------
 
-Release 1.2 changes one behaviour of release 1.1, as an ECO on its routed layout. A table write
+Release 1.2 changed one behaviour of release 1.1, as an ECO on its routed layout. A table write
 that the table's arbiter refuses because a BIST run holds the port was lost in 1.1 without a
-trace. In 1.2 it is counted in ``TABLE_DISCARDS``, so that a host that booted inside a run started
-by the release of ``rst_n`` sees that its table load did not take effect. The interface page
-(Configuration packets, BIST) gives the exact cycles. Nothing else changes: no register is added,
-and the chains, lockup latches, clock tree, pins and floorplan stay as they are.
+trace. Since 1.2 it is counted in ``TABLE_DISCARDS``, so that a host that booted inside a run
+started by the release of ``rst_n`` sees that its table load did not take effect. The interface
+page (Configuration packets, BIST) gives the exact cycles. The same release added an assertion that
+two pops of one channel's pairs are at least four cycles apart, and the testbench cases for both.
 
-Start and patch
-~~~~~~~~~~~~~~~
+From release 1.3 on these changes are part of ``rtl/`` and ``tb/``, and the flow builds them like
+any other logic. Release 1.2 itself, with its patches, cut and ECO stages, is rebuilt from its own
+commit (README, Releases).
 
-The start is release 1.1's routed database after its hold repair, as make rebuilds it from the
-released RTL, constraints and scripts (routed DEF with SHA-256 prefix 768558b9764c). The RTL and
-testbench are never edited. The ECO's changes are patches in ``eco/``, applied in the order of
-their names to a copy under ``build/eco/src`` by ``make eco-sources``:
+Spare cells (release 1.3)
+-------------------------
 
-======================================== ==============================================================
-Patch                                    Change
-======================================== ==============================================================
-``01-count-refused-table-writes``        ``cfg_decoder`` counts ``table_wr_valid`` during
-                                         ``bist_running`` (the arbiter's refusal, a cycle after the end
-                                         word) and adds that term to the status counters' gate enable
-``02-assert-pop-spacing``                ``delay_line`` asserts that two pops of one channel's pairs are
-                                         at least four cycles apart (simulation only)
-``03-bench-bist-table-discards``         The ``bist`` and ``bist_fault`` runs place table writes in the
-                                         first and last cycles of the port's hold at both ends of runs
-                                         started through the TAP and by ``rst_n``, and check the count
-                                         and the table
-``04-bench-burst-case``                  The ``lost_hops`` run plays one channel's pairs in bursts over
-                                         the phases of ``smp_clk`` against the reference model
-``05-bench-shorter-idle-waits``          Two fixed waits of the bench end when the report bus is quiet,
-                                         so that the runs take no longer than release 1.1's
-======================================== ==============================================================
+Release 1.3 is a full layout of the same floorplan with release 1.2's function in the sources,
+and its base holds spare cells, so that a logic fix after tapeout can be made in the metal layers
+alone (release 1.4). A spare is an unused gate or flip-flop placed and fixed in the base, with
+its inputs tied and its output open. A fix connects it with new wires and vias.
 
-The status counters' gate opens in the cycle of a table write's end word. The refusal is decided a
-cycle later, so the gate enable needs a term of its own for it, since a gate's enable is the OR of
-every load condition of its group (Clock gating, Enables). The
-patched copy is synthesized by the same script as the release (``make eco-synth``).
+Base layers
+~~~~~~~~~~~
 
-The cut
+The base of release 1.3 is every cell that its whole flow places: the synthesized and repair
+cells, the clock tree, the spares, the tie cells, the antenna diodes of global routing, the
+decaps, the delay cells and lead trims of the repairs after routing, and the fill cells. A
+metal-only fix adds, moves, removes and resizes no cell and takes out no fill cell. It changes
+only the signal wiring on Metal1 to Metal5 and the vias Via1 to Via4 between them, and the metal
+fill of those layers, which is drawn again around the new wires. The cells' pins lie on Metal1,
+so no new connection needs Cont. Every layer up to Cont (Activ, GatPoly, the implants and wells),
+TopVia1, TopMetal1, TopVia2 and TopMetal2, the power grid and the pads stay as they are. The Activ and GatPoly fill is drawn from the cell outlines alone, so
+a change of wiring cannot change it.
+
+A metal-only fix meets an antenna violation on a new net by a change of layer, never by a diode,
+and a hold miss by a spare buffer. The sign-off's frozen check with ``base_layers`` compares
+the cells and their places, fill cells included, with release 1.3's layout. It does not compare
+shapes, so a metal-only level also keeps the layers up to Cont and from TopVia1 up under
+``layers``, and the grid's special wires with them.
+
+Islands
 ~~~~~~~
 
-The cut is every register input, macro input pin, pad input and clock gate enable whose function
-differs between release 1.1's synthesized netlist and the patched one, not only the changed
-registers' fan-in. ``flow/eco_cut.py`` finds it by driving the outputs of every register, gate,
-macro and pad of both netlists with the same random values (seven passes of 65,536 patterns, some
-weighted towards 1 or 0 so that the upper bits of counters and wide conditions see both values)
-and comparing all 31,341 such inputs. Simulation can miss a difference, so the cut counts as
-complete only because the sign-off proves the final netlist equal to the patched one.
+Spares stand in islands. An island takes two adjacent rows, 45 um of them, with its gates in
+one row and its flip-flop and tie cells in the other. The islands are placed by ``flow/spares.tcl``
+after the macros, pads and grid and before global placement, and every spare is fixed there:
 
-The cut holds 17 pins:
+1. A grid of 9 by 8 points, 211.7 by 222.5 um apart (``SPARE_PITCH`` of 220 um fitted to the
+   core), is laid over the core. A point takes the nearest free pair of rows within 55 um, and is
+   dropped if it has none, or if an island already stands within 110 um.
+2. Free places are sampled every 20 um along every fifth row. While a sample lies more than
+   ``SPARE_REACH`` (150 um, straight-line) from every island's centre, an island is added at the
+   free place nearest the sample that covers the most such samples.
 
-* the D inputs of ``u_core.u_cfg.table_discards[15:0]``,
-* the enable (GATE) of the status counters' gate ``u_core.u_cfg.u_gate_status``.
+Because the samples lie 20 um apart on every fifth row, a cell between them can lie up to about
+15 um beyond ``SPARE_REACH``, so the reach report's limit is 165 um.
 
-No macro input changes: the table's arbiter and the SRAM pins are untouched, and so is every other
-gate enable. The cut's logic is taken from the patched netlist, from the cut pins back to the
-outputs of registers, gates, macros and pads. A gate of that logic whose master and inputs equal
-those of a gate of release 1.1's netlist is not copied, and its loads go to that gate's output in
-the layout instead, provided the layout still holds the gate and its output there computes the
-same function on the random patterns (the flow's repairs move loads between equal buffers and
-inverters, so a name alone does not tell). The other gates are copied with new names for their
-cells and nets. The first estimate, from the copy of the whole cone, gave the goals. The cut as it
-stands (``build/eco/cut/cut.txt``, written by ``make eco-cut``) reuses 30 of the cone's 138 gates:
+Rows under a hard or partial blockage are not free, so no island stands in the notch, in the
+channels between macros, over a macro or in the pad ring. On the floorplan of releases 1.0 to
+1.2 this gives 46 grid islands and 15 added ones, 61 in all.
 
-============================================ ============== ==========
-Item                                         First estimate Cut
-============================================ ============== ==========
-Cells added (the copied logic)               138            108
-Nets added                                   138            108
-Existing nets that gain a load               88             118
-Gates left without a load (in 1.1's netlist) 47             47
-Existing nets that lose a load               26             26
-Nets touched                                 232            232
-============================================ ============== ==========
+Each island holds the cells below. The mix was chosen from the changes that a fix of this design
+is likely to need, and checked against the cut of a sample change (Cut for a metal-only fix).
 
-The ECO level's goals allow twice the first estimate, 276 cells added and 464 nets routed again,
-and a workload power of 70 mW. The first layout copied the whole cone, and its sign-off timing
-read the recovery of the core reset's pins 0.130 ns short, because the copy of the reset's
-test-mode multiplexer put a long new wire on the synchronizer's output. Reuse followed from that
-(``runs/eco.rst``).
+================ ===== =========================================================================
+Cell             Count Use in a fix
+================ ===== =========================================================================
+sg13g2_inv_1     2     Polarity of a new term, or an OR from a NOR or NAND
+sg13g2_nand2_1   1     An AND term, or an OR of inverted terms
+sg13g2_nor2_1    1     An OR term into a counter or clock gate enable (with an inverter)
+sg13g2_a21oi_1   1     A qualified term (A and B, or C), such as a valid bit on an event
+sg13g2_o21ai_1   1     A term gated by an enable, or a NOR when its B1 input is tied high
+sg13g2_mux2_1    1     A load enable for a held register, or a choice of source
+sg13g2_xor2_1    1     One counter bit, a parity or a comparison
+sg13g2_buf_2     1     Drive for a long new wire, or delay on a short path that misses hold
+sg13g2_sdfrbpq_1 1     A new state bit or pipeline stage, already clocked, reset and scanned
+sg13g2_tielo     3     Ties the inputs low, at most eight pins each
+sg13g2_tiehi     1     Takes a flop's reset pin when the fix needs no reset, or an input high
+================ ===== =========================================================================
 
-Stages
-~~~~~~
+An island has 10 spare cells and 4 tie cells, and serves a fix of one bit: a wider register or
+pipeline stage (W bits) takes W islands, which for 16 bits reach 550 to 800 um from the unit, so
+it is out of reach of a metal-only fix. Its 18 gate inputs and the flip-flop's D and SCD
+pins are tied low, 20 pins on three tie-low cells (8, 8 and 4), below the kit's fanout limit of 8.
+Stitching later moves SCD onto the chain. The tie-high cell has no load in the base. The gates'
+outputs are left open.
 
-``make eco`` runs the stages in a layout variant of its own and saves a database after each, so a
-change restarts at the first stage whose inputs changed:
+Spare cells are named ``spare_<island>_<type>_<n>``, for example ``spare_x3y4_nor2_0``. The
+island is named after its grid point (column x, row y) or, for an added island, after the grid
+cell that holds it with a letter where two share a cell. The tie nets are ``spare_<island>_low_<n>``.
+The spare map (``doc/spare_map.csv``) lists every spare with its type, clock, island and place. It
+is written from the routed layout and checked against it (Spare map and reach).
 
-================= ===================================================================================
-Stage             Work
-================= ===================================================================================
-``eco-cut``       Find the cut and write the logic to copy and the gates to reuse
-                  (``flow/eco_cut.py``)
-``7_0_start``     Copy release 1.1's hold-repaired database
-``7_1_patch``     Create the copied cells and nets, move each cut pin to its new driver, remove the
-                  gates left without a load (antenna diodes on their nets go with them), and place
-                  each new cell at the mean of its neighbours (``flow/eco_patch.tcl``)
-``7_2_route``     Remove the fill cells, lock every start cell, legalize the new cells, route the
-                  touched nets incrementally, fill the rows again and repair antennas
-                  (``flow/eco_route.tcl``)
-``7_3_repair``    Extract the wires, report every endpoint below the setup or hold margin whose
-                  worst path passes a new cell or a net of one, and put delay cells ahead of such
-                  hold endpoints below ``ROUTED_HOLD_MARGIN``, as the hold repair of release 1.1
-                  does (``flow/eco_repair.tcl``)
-``eco``           Write the final DEF, netlist and SDC, and the GDS with seal ring and fill, into
-                  ``build/eco/final``
-================= ===================================================================================
+Spare flip-flops
+~~~~~~~~~~~~~~~~
 
-Frozen design
-~~~~~~~~~~~~~
+Every spare flip-flop is a scan flop (``sg13g2_sdfrbpq_1``) with its D tied low and SCE on
+``scan_en``, so that a flop that a fix takes into use is already clocked, balanced, reset and
+scanned. Each is a sink of its clock's tree and is stitched by location into its clock's run of
+a chain, like every other flop, so that chains stay within one flop of each other and a lockup
+latch stands wherever a chain changes clock or edge.
 
-The ECO's sign-off level, ``courser_chip_eco``, includes the locked limits of ``courser_chip``
-unchanged, names the patched RTL and testbench and the ECO's netlist and layout, and compares the
-layout with release 1.1's routed DEF. Its ``[frozen]`` table keeps the ports, pins, pin order,
-outline, placement and clock tree. Its exceptions are the 47 gates that the patch left without a
-load, each named. The fill cells are taken out around the new cells and placed again, and the
-sign-off does not count them as start cells.
+============ ============================== ==================================== =====
+Clock        Islands                        Reset pin                            Flops
+============ ============================== ==================================== =====
+``clk``      every island                   the core reset after the test-mode   61
+                                            bypass (``u_core.u_core_reset``)
+``clk``      the island beside the sample   the reset of the link's core side    1
+             link's FIFO                    (``core_rst_n`` and ``link_seen_n``)
+``smp_clk``  the island beside the sample   the sample reset after its bypass    1
+             link's FIFO                    (``u_core.u_sample_reset``)
+``tck``      the island nearest the         ``trst_n``, which resets the TAP     1
+             macros' centre, beside the TAP directly in every mode
+============ ============================== ==================================== =====
+
+Core islands take the ungated ``clk``. The sample link's FIFO stands at the west edge beside the
+front-end band, which reads it, so the island nearest the west edge at that band's height (the
+gap between the two highest macro rows) takes a ``smp_clk`` flop and a core-side flop on the
+link's own reset, which clears the FIFO's read side when ``smp_rst_n`` is pulsed alone. The TAP is
+placed between its pads and the fail bits of the eleven collars, near the macros' centre, so the
+island nearest that centre takes its ``tck`` flop. Each spare flop's reset pin is wired in the base to its domain's reset net, after the
+test-mode bypass, before placement. The reset net's buffer tree is then built with the spare flop
+as one of its loads, so its load, slew and recovery are signed off with the base, and a fix adds
+no load to the reset tree. A spare flop resets to 0, which its tied D also gives, so function,
+shift and capture are unchanged. A fix that needs no reset moves the pin to the island's tie-high
+cell.
+
+The following logic is out of reach of a metal-only fix:
+
+* The report port registers, ``rpt_clk`` divider and the report pads, which are placed as one
+  skew group at the east edge on their own leaf buffers (Clocks, resets and modes). A new flop
+  there would need its own leaf buffer, and a spare flop elsewhere sits on the core tree.
+* Registers behind a clock gate: a spare flop takes the ungated clock, so a fix that needs a
+  gated register uses a mux as load enable, or the gated register's own enable.
+* A fix that needs a falling-edge flop (the TAP's ``tdo`` side), since every spare flop takes
+  the rising edge.
+* A fix that needs a synchronizer stage, since a spare flop's run in its chain does not keep it
+  off the end of the run.
+* The SRAM pins' clocks and the clock gates themselves: the clock trees are never changed.
+
+Spare map and reach
+~~~~~~~~~~~~~~~~~~~
+
+``make spare-map`` writes ``doc/spare_map.csv`` from the routed layout: one row for every spare
+with its type, master, clock, island, place (lower left, in um) and orientation. The map is one of
+the hand-off views. ``make spare-check`` holds the layout to the map and to these rules:
+
+* the same spares, with the same master, clock, island and place, every one fixed and named as
+  above, and every island with its full mix in two adjacent rows at most 45 um wide,
+* every spare gate input and flop D on a tie-low net of its own island, at most eight loads to a
+  tie cell, and every spare gate and tie-high output open,
+* every spare flop on the rising edge of its clock's pad through its tree, with its reset from
+  its domain's source, SCE on ``scan_en`` and a place in its clock's run of a chain.
+
+``make spare-reach`` gives, for every logic cell (spares, tie, fill, decap, antenna, clock-tree
+and clock-gate cells left out), the straight-line distance to the nearest island's centre and to
+the nearest spare of each type, with the worst and median for each unit. It fails if a cell lies
+more than 165 um from every island. It also gives the distance from the TAP's flops to the
+``tck`` spare and from the ``smp_clk`` flops to theirs.
+
+Cut for a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis keeps every clock gate's enable and every counter's increment enable as a net of its
+own under its RTL name (57 nets, such as ``u_core.u_cfg.status_enable`` and
+``u_core.u_cfg.table_refused``). A fix then finds the net that it changes in the layout by name.
+The kept nets are the events and enables as the RTL names them. Where a counter's condition is
+an expression, or its event also feeds other logic, the counter's own select is not a net of its
+own. ``u_core.lost_valid``, for example, drives the LOST_HOPS count on 31 pins and also the lost
+record, its pending registers and two gate enables, so a term for the count alone must move only
+the counter's loads.
+
+The cut of a metal-only fix is the fewest new nets whose drivers make the layout's own netlist
+equal to the synthesized netlist of the patched RTL, not the fan-in cones of the changed
+registers (as the 1.2 ECO's cut was). A new net may take all the loads of an existing net or
+only some of them. For the LOST_HOPS case above the cut is two new nets, the count's enable and
+its complement, over the counter's 31 pins, which takes five cells of one island. The sign-off's
+equivalence proves the result.
+
+Estimate
+~~~~~~~~
+
+These figures were taken before the first layout, from the island placement on the floorplan of
+releases 1.0 to 1.2, the kit's typical Liberty and release 1.2's sign-off power. They are
+estimates.
+
+=================================== ===========================================================
+Item                                Estimate
+=================================== ===========================================================
+Islands                             61
+Spare cells                         857: 549 gates, 64 flip-flops, 244 tie cells
+Share of the synthesized cells      1.4% of 61,737
+Spare area                          11,050 um2, 1.1% of the synthesized cell area
+Utilization of the free area        51.6% for the synthesized cells, 0.6 points more with spares
+Leakage                             about 0.13 uW at the typical corner
+Clock power                         about 0.32 mW (62 ``clk`` flops at 5.1 uW, the others less)
+Workload power                      about 66.2 mW against the goal of 70 mW
+Chain lengths                       9,525 flops: five chains of 1,191 and three of 1,190
+=================================== ===========================================================
+

@@ -36,7 +36,7 @@ HANDOFF_RUN = taskset -c $(HANDOFF_CPUS) $(OPENROAD_EXE) -threads $(HANDOFF_THRE
 HANDOFF_ENV = HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_DIR=$(HANDOFF_DIR)
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/courser_chip.gds $(HANDOFF_DIR)/courser_chip.v \
-	$(HANDOFF_DIR)/courser_chip_pwr.v $(HANDOFF_DIR)/courser_chip.lef \
+	$(HANDOFF_DIR)/courser_chip_pwr.v $(HANDOFF_DIR)/courser_chip.lef $(HANDOFF_DIR)/courser_chip_spares.csv \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/courser_chip_$(mode).sdc) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/courser_chip_$(corner).lib \
 		$(HANDOFF_DIR)/spef/courser_chip_$(corner).spef)
@@ -67,6 +67,16 @@ $(HANDOFF_WORK)/%.sha256: handoff-force
 $(HANDOFF_DIR)/courser_chip.gds: $(HANDOFF_WORK)/gds.sha256
 	@mkdir -p $(@D)
 	cp $(HANDOFF_FINAL)/courser_chip.gds $@
+
+# Write the spare map of the routed chip and hold it to the committed map
+$(HANDOFF_DIR)/courser_chip_spares.csv: $(HANDOFF_WORK)/def.sha256 doc/spare_map.csv
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory spare-map SPARE_DEF=$(HANDOFF_DEF) SPARE_MAP=$@.new
+	tail -n +2 doc/spare_map.csv > $@.committed
+	tail -n +2 $@.new | cmp -s - $@.committed \
+		|| { echo "handoff: the routed chip's spares differ from doc/spare_map.csv" >&2; false; }
+	rm $@.committed
+	mv $@.new $@
 
 # Write the netlists and the abstract from the routed chip
 $(HANDOFF_DIR)/courser_chip.v $(HANDOFF_DIR)/courser_chip_pwr.v $(HANDOFF_DIR)/courser_chip.lef &: \
