@@ -213,28 +213,21 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set island_width [ord::microns_to_dbu 45.0]
 set misshapen {}
 dict for {island names} $islands {
-  set gate_rows {}
-  set other_rows {}
+  set island_rows {}
   set left {}
   set right {}
   foreach name $names {
     lassign [dict get $spares $name] inst - type
     set box [$inst getBBox]
-    if {$type in $spare_gate_types} {
-      lappend gate_rows [$box yMin]
-    } else {
-      lappend other_rows [$box yMin]
-    }
+    lappend island_rows [$box yMin]
     lappend left [$box xMin]
     lappend right [$box xMax]
   }
-  set gate_rows [lsort -unique $gate_rows]
-  set other_rows [lsort -unique $other_rows]
+  set island_rows [lsort -integer -unique $island_rows]
   set width [expr {[tcl::mathfunc::max {*}$right] - [tcl::mathfunc::min {*}$left]}]
-  if {[llength $gate_rows] != 1 || [llength $other_rows] != 1 ||
-      abs($gate_rows - $other_rows) != $row_height || $width > $island_width} {
-    lappend misshapen "$island gate rows [llength $gate_rows], flop and tie rows [llength $other_rows],\
-      [um $width] um wide"
+  if {[llength $island_rows] != 2 || [lindex $island_rows 1] - [lindex $island_rows 0] != $row_height ||
+      $width > $island_width} {
+    lappend misshapen "$island on [llength $island_rows] rows, [um $width] um wide"
   }
 }
 result island_shape [expr {[llength $misshapen] == 0}] [llength $misshapen] \
@@ -323,8 +316,6 @@ result tie_fanout [expr {[llength $overloaded] == 0 && $ties > 0}] [llength $ove
 # Check the clocks of the flops
 set flops {}
 set clock_of [dict create]
-set per_island [dict create]
-set per_clock [dict create clk 0 smp_clk 0 tck 0]
 set unclocked {}
 dict for {name spare} $spares {
   lassign $spare inst island type
@@ -341,36 +332,32 @@ dict for {name spare} $spares {
     lappend unclocked "$name on $clock through $inversions inverters and $gate_count clock gates"
   }
   dict set clock_of $name $clock
-  dict incr per_clock $clock
-  if {$clock eq "clk"} {
-    dict incr per_island $island
-  }
 }
 result flop_clock [expr {[llength $unclocked] == 0 && [llength $flops] > 0}] [llength $unclocked] \
   "of [llength $flops] flops not on the rising edge of an ungated clock from its pad" $unclocked
-set odd {}
-dict for {island names} $islands {
-  set count [expr {[dict exists $per_island $island] ? [dict get $per_island $island] : 0}]
-  if {$count != 1} {
-    lappend odd "$island has $count clk flops"
-  }
-}
-foreach {clock count} {smp_clk 1 tck 2} {
-  if {[dict get $per_clock $clock] != $count} {
-    lappend odd "[dict get $per_clock $clock] $clock flops, $count wanted"
-  }
-}
-result flop_mix [expr {[llength $odd] == 0}] [llength $odd] \
-  "faults in the flops' clocks ([dict get $per_clock clk] clk, [dict get $per_clock smp_clk] smp_clk,\
-  [dict get $per_clock tck] tck)" $odd
-
 # Check the resets and the scan enable
-# The map's clock stands in where the layout's clock could not be traced.
-set reset_source {
-  clk {u_core.u_core_reset.u_bypass X}
-  smp_clk {u_core.u_sample_reset.u_bypass X}
-  tck {u_pad_trst_n p2c}
+# A clk flop is the island's own on the core reset, or the link flop on the reset of the link's
+# core side, which is found from a flop of the FIFO's read side. The map's clock stands in where
+# the layout's clock could not be traced.
+set link_flop ""
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_link.read_binary* [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
+    set link_flop $inst
+    break
+  }
 }
+if {$link_flop eq ""} {
+  result flop_reset 0 "" "no flop of the FIFO's read side to find the link's reset from"
+  finish
+}
+lassign [trace_back [$link_flop findITerm RESET_B]] source pin inversions
+set link_reset [list $source $pin [expr {$inversions % 2}]]
+set reset_sources [dict create \
+  core [list u_core.u_core_reset.u_bypass X 0] \
+  link $link_reset \
+  smp_clk [list u_core.u_sample_reset.u_bypass X 0] \
+  tck [list u_pad_trst_n p2c 0]]
+set domain_of [dict create]
 set unreset {}
 set unenabled {}
 foreach name $flops {
@@ -382,16 +369,63 @@ foreach name $flops {
     set clock [lindex [dict get $map $name] 3]
   }
   lassign [trace_back [$inst findITerm RESET_B]] source pin inversions
-  if {![dict exists $reset_source $clock]} {
-    lappend unreset "$name has no known clock"
-  } elseif {[list $source $pin] ne [dict get $reset_source $clock] || $inversions % 2 != 0} {
-    lappend unreset "$name on $clock reaches '$source' $pin through $inversions inverters"
+  set reset [list $source $pin [expr {$inversions % 2}]]
+  set domain ""
+  if {$clock eq "clk"} {
+    foreach candidate {core link} {
+      if {$reset eq [dict get $reset_sources $candidate]} {
+        set domain $candidate
+      }
+    }
+  } elseif {$clock in {smp_clk tck} && $reset eq [dict get $reset_sources $clock]} {
+    set domain $clock
+  }
+  if {$domain eq ""} {
+    lappend unreset "$name on '$clock' reaches '$source' $pin through $inversions inverters"
+  } else {
+    dict set domain_of $name $domain
   }
   lassign [trace_back [$inst findITerm SCE]] source pin inversions
   if {[list $source $pin] ne {u_pad_scan_en p2c} || $inversions % 2 != 0} {
     lappend unenabled "$name reaches '$source' $pin through $inversions inverters"
   }
 }
+
+# Count the flops of each domain
+# Every island holds one core flop, and one island each holds the link, smp_clk and tck flops,
+# the link and smp_clk flops in the same island, beside the FIFO.
+set per_domain [dict create core 0 link 0 smp_clk 0 tck 0]
+set core_per_island [dict create]
+set island_of_domain [dict create]
+dict for {name domain} $domain_of {
+  dict incr per_domain $domain
+  set island [lindex [dict get $spares $name] 1]
+  if {$domain eq "core"} {
+    dict incr core_per_island $island
+  } else {
+    dict lappend island_of_domain $domain $island
+  }
+}
+set odd {}
+dict for {island names} $islands {
+  set count [expr {[dict exists $core_per_island $island] ? [dict get $core_per_island $island] : 0}]
+  if {$count != 1} {
+    lappend odd "$island has $count core flops"
+  }
+}
+foreach domain {link smp_clk tck} {
+  if {[dict get $per_domain $domain] != 1} {
+    lappend odd "[dict get $per_domain $domain] $domain flops, 1 wanted"
+  }
+}
+if {[dict exists $island_of_domain link] && [dict exists $island_of_domain smp_clk] &&
+    [dict get $island_of_domain link] ne [dict get $island_of_domain smp_clk]} {
+  lappend odd "the link flop in [dict get $island_of_domain link], the smp_clk flop in\
+    [dict get $island_of_domain smp_clk]"
+}
+result flop_mix [expr {[llength $odd] == 0}] [llength $odd] \
+  "faults in the flops' domains ([dict get $per_domain core] core, [dict get $per_domain link] link,\
+  [dict get $per_domain smp_clk] smp_clk, [dict get $per_domain tck] tck)" $odd
 result flop_reset [expr {[llength $unreset] == 0 && [llength $flops] > 0}] [llength $unreset] \
   "of [llength $flops] flops off their domain's reset" $unreset
 result flop_scan_enable [expr {[llength $unenabled] == 0 && [llength $flops] > 0}] [llength $unenabled] \
