@@ -269,12 +269,44 @@ proc route_again {before rewired {stage route_repair}} {
   detailed_route {*}$::all_args
 }
 
+# Take a delay cell out, keeping what is needed to put it back
+proc take_out_for_trial {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  set kept [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient] \
+    [[$inst findITerm A] getNet] [[[$inst findITerm X] getNet] getName] $loads]
+  take_out $inst
+  return $kept
+}
+
+# Put a delay cell back where take_out_for_trial took it from
+proc put_back {kept} {
+  lassign $kept name master location orient in_net out_name loads
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block $out_name]
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm X] connect $out_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+}
+
 # Trade hold slack for setup at an endpoint behind delay cells
 # The scan inputs' first flops lie between a setup bound of one core clock period less the input
 # delay and a hold check against the full clock tree at the fast corner, and delay cells slow by
 # about 2.8 times more at the slow corner than at the fast one. Hold repair ahead of routing can
 # leave such a path short of setup. Each step takes the largest delay cell on the worst setup
-# path one size down, and is undone if hold would fall below its margin.
+# path one size down, or takes the smallest out, and is undone if hold would fall below its
+# margin.
 proc trim_setup_at {name hold_margin setup_margin cells stage} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -298,7 +330,7 @@ proc trim_setup_at {name hold_margin setup_margin cells stage} {
         continue
       }
       set size [lsearch -exact $cells [[$inst getMaster] getName]]
-      if {$size > 0 && [lsearch -exact $candidates $inst] < 0} {
+      if {$size >= 0 && [lsearch -index 1 -exact $candidates $inst] < 0} {
         lappend candidates [list $size $inst]
       }
     }
@@ -306,6 +338,20 @@ proc trim_setup_at {name hold_margin setup_margin cells stage} {
     foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
       lassign $candidate size inst
       set old [[$inst getMaster] getName]
+      if {$size == 0} {
+        set cell_name [$inst getName]
+        set kept [take_out_for_trial $inst]
+        set trial_hold [end_slack $pin min]
+        if {$trial_hold < $hold_margin} {
+          put_back $kept
+          continue
+        }
+        lappend changed "$cell_name $old taken out"
+        set hold $trial_hold
+        set setup [end_slack $pin max]
+        set stepped 1
+        break
+      }
       $inst swapMaster [$db findMaster [lindex $cells [expr {$size - 1}]]]
       set trial_hold [end_slack $pin min]
       if {$trial_hold < $hold_margin} {
