@@ -14,12 +14,19 @@ proc cell_list {block} {
 }
 set before [cell_list $block]
 
-# Take the net's wires out and route it again
+# Give the net wider wires at wider spacing
+# The router gives a net the same wires again when nothing around it has changed, so the net
+# takes a rule of twice the width and spacing, as a fix that strengthens a net would, and its
+# metal then differs from the release's.
 set net [$block findNet $::env(TRIAL_NET)]
 if {$net eq "NULL" || [$net getWire] eq "NULL"} {
   error "reroute_trial: no routed net $::env(TRIAL_NET)"
 }
 set old_length [[$net getWire] getLength]
+create_ndr -name reroute_trial -width *2 -spacing *2
+assign_ndr -ndr reroute_trial -net $::env(TRIAL_NET)
+
+# Take the net's wires out and route it again
 global_route -start_incremental
 odb::dbWire_destroy [$net getWire]
 global_route -end_incremental
