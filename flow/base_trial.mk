@@ -20,6 +20,6 @@ base-layer-trial:
 	@test -f $(BASE_TRIAL_RESULTS)/reroute_trial.odb
 	$(MAKE) --no-print-directory gds FLOW_VARIANT=$(BASE_TRIAL_VARIANT) \
 		FINAL_DB=$(BASE_TRIAL_RESULTS)/reroute_trial.odb FINAL_DIR=$(BASE_TRIAL_DIR)/final
-	-$(SIGNOFF) run tests/cases/trials/base_layers.toml --only frozen --out $(BASE_TRIAL_DIR)/signoff
-	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] not in ("PASS", "PARTIAL"))' \
+	-$(SIGNOFF) run tests/cases/trials/base_layers.toml --only frozen -v --out $(BASE_TRIAL_DIR)/signoff
+	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["frozen"]["status"] != "pass")' \
 		$(BASE_TRIAL_DIR)/signoff/report.json
