@@ -23,6 +23,7 @@ MACRO_COLOUR = 0x505050
 PAD_COLOUR = 0x8c8c8c
 BOND_COLOUR = 0xc8a040
 NOTCH_COLOUR = 0x000000
+SPARE_COLOUR = 0x000000
 
 
 def report(message):
@@ -88,7 +89,7 @@ report(f"{len(components)} placed components, notch at {notch[0]:.2f} {notch[1]:
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("courser_chip")
-layer_names = ["die", "logic", "pad", "bond", "macro"] + [unit[0] for unit in UNITS] + ["notch"]
+layer_names = ["die", "logic", "pad", "bond", "macro"] + [unit[0] for unit in UNITS] + ["spares", "notch"]
 layers = {name: layout.layer(index, 0) for index, name in enumerate(layer_names)}
 counts = dict.fromkeys(layer_names, 0)
 missing = set()
@@ -108,6 +109,8 @@ for name, master, x, y, orient in components:
         layer = "bond"
     elif master.startswith("sg13g2_IOPad") or master == "sg13g2_Corner":
         layer = "pad"
+    elif name.startswith("spare_"):
+        layer = "spares"
     else:
         layer = "logic"
         for unit, prefixes, _ in UNITS:
@@ -116,13 +119,19 @@ for name, master, x, y, orient in components:
                 layer = unit
                 break
     counts[layer] += 1
-    top.shapes(layers[layer]).insert(pya.DBox(x, y, x + size_x, y + size_y))
+    box = pya.DBox(x, y, x + size_x, y + size_y)
+
+    # Enlarge the spares, or an island would be a few pixels wide
+    if layer == "spares":
+        box = box.enlarged(6.0, 6.0)
+    top.shapes(layers[layer]).insert(box)
 if missing:
     raise RuntimeError(f"picture_units: no size for {', '.join(sorted(missing))}")
 top.shapes(layers["die"]).insert(pya.DBox(*die))
 top.shapes(layers["notch"]).insert(pya.DBox(*notch))
 for unit, _, _ in UNITS:
     report(f"{counts[unit]:6d} cells in {unit}")
+report(f"{counts['spares']:6d} spare cells")
 report(f"{counts['logic']:6d} other cells, {counts['macro']} macros, {counts['pad']} pads and corners")
 
 # Colour the layers
@@ -133,7 +142,7 @@ view.set_config("text-visible", "false")
 view.set_config("grid-show-ruler", "false")
 view.show_layout(layout, False)
 colours = {"die": 0xffffff, "logic": LOGIC_COLOUR, "pad": PAD_COLOUR, "bond": BOND_COLOUR,
-           "macro": MACRO_COLOUR, "notch": NOTCH_COLOUR}
+           "macro": MACRO_COLOUR, "notch": NOTCH_COLOUR, "spares": SPARE_COLOUR}
 colours.update({unit: colour for unit, _, colour in UNITS})
 for name in layer_names:
     properties = pya.LayerPropertiesNode()

@@ -39,3 +39,9 @@ record run 5f8e4e7,routed,0.120,0.000,0.019,,,1191533
 record run 4baa07a (ECO level),routed,0.120,0.000,0.019,,,1192090
 release run 7e89cf5,routed,0.120,0.000,0.019,,0,1191533
 release run 7e89cf5 (ECO level),routed,0.120,0.000,0.019,,0,1192090
+re-spin placement 1 (68 islands),placed,0.113,0.000,-0.502,,,
+re-spin layout 1 (68 islands),routed,-0.049,-0.049,0.083,,,
+re-spin placement 2 (61 islands),placed,0.251,0.000,-0.491,,,
+re-spin layout 2 (61 islands),routed,-0.515,-1.513,0.059,,,
+re-spin layout 3 (setup repair after routing),routed,0.056,0.000,0.058,,,
+re-spin layout 4 (888ed3f),routed,0.097,0.000,0.058,,,
