@@ -568,6 +568,8 @@ Sample and a write of RUN         A sample that arrives before the header of a C
 Release differences
 -------------------
 
-This page specifies release 1.2. Release 1.1 differs from it in one behaviour. A table write that
+This page specifies releases 1.2 and 1.3, which behave alike at every pin and register: release
+1.3 is a new layout of release 1.2's function, and its spare cells are seen at no pin or
+register. Release 1.1 differs from them in one behaviour. A table write that
 a BIST run refused at the table's port (rule 2 of Configuration packets) was lost and not counted
 in ``TABLE_DISCARDS``, so that release counted only the writes discarded while the engine was busy.
