@@ -162,17 +162,23 @@ set island_width [dbu 45.0]
 set reach [dbu $::env(SPARE_REACH)]
 puts "spares: $columns by $grid_rows grid points, [ord::dbu_to_microns $step_x] by\
   [ord::dbu_to_microns $step_y] um apart"
-proc distance_to_islands {islands x y} {
-  set nearest -1
+# Return the island whose centre lies nearest a point, and that distance
+proc nearest_island {islands x y} {
+  set best ""
+  set best_distance -1
   set half_width [ord::microns_to_dbu 22.5]
   foreach island $islands {
     lassign $island name island_x pair
     set distance [expr {hypot($island_x + $half_width - $x, [lindex $pair 0 4] - $y)}]
-    if {$nearest < 0 || $distance < $nearest} {
-      set nearest $distance
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
     }
   }
-  return $nearest
+  return [list $best $best_distance]
+}
+proc distance_to_islands {islands x y} {
+  return [lindex [nearest_island $islands $x $y] 1]
 }
 set islands {}
 for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
@@ -272,20 +278,6 @@ puts "spares: $added islands added for reach, [llength $samples] samples"
 # of that band, the gap between the two highest macro rows. The TAP is placed between its pads
 # and the fail bits of the eleven SRAM collars, near the macros' centre, so its tck flop goes to
 # the island nearest that centre.
-proc nearest_island {islands x y} {
-  set best ""
-  set best_distance -1
-  set half_width [ord::microns_to_dbu 22.5]
-  foreach island $islands {
-    lassign $island name island_x pair
-    set distance [expr {hypot($island_x + $half_width - $x, [lindex $pair 0 4] - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  return $best
-}
 set macro_x 0
 set macro_y 0
 set macro_boxes {}
@@ -311,7 +303,7 @@ foreach {domain x y} [list \
     smp_clk [$core xMin] $band_y \
     link [$core xMin] $band_y \
     tck [expr {$macro_x / [llength $macro_boxes]}] [expr {$macro_y / [llength $macro_boxes]}]] {
-  set island [nearest_island $islands $x $y]
+  set island [lindex [nearest_island $islands $x $y] 0]
   dict lappend extra_flops $island $domain
   puts "spares: island $island takes a flop of the $domain domain"
 }
