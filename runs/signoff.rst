@@ -620,3 +620,22 @@ sign-off:courser_chip sign-off:courser_chip_eco``, the two mutant draws. ``make 
 wrote every view from the ECO's layout, and ``make handoff-check`` read them all back: 69 pins in
 each timing view, all three SPEF read, each mode's constraints read with its clocks, and no unread
 SPEF or SDC entry. The whole run took 135 minutes.
+
+Record run 04cfb44 (release 1.3)
+--------------------------------
+
+Release 1.3 is one level again, ``courser_chip``, on the re-spin's layout with spare cells
+(``runs/respin.rst``). ``make signoff SIGNOFF_FLAGS=--record`` ran at commit 04cfb44 on the routed
+DEF c7ac6ecf5cd4 (``record run 04cfb44``) and renewed ``runs/signoff.csv``; the rows of the ECO
+level were then taken out of the file, since that level is part of release 1.2's commit only. It
+ended ``SIGNOFF OPEN courser_chip (not signed off): 28 passed; open: mutants``, with DRC (the kit's
+extra rules included, 92 minutes), LVS (25 of 25), gatesim (22 of 22), equiv, rtl, structure,
+power (66.28 mW) and both faults passed. The mutant draw was 25 of 30 with the same five
+survivors, the listed 'tool:' row, tried again as the notes of this sign-off version asked. Every
+own check passed after it: floorplan (53.9% before scan flops and spares, 61.8% as placed),
+chains and shift, capture against the placed netlist (900 patterns, no mismatch), the four-state
+run (0 of 26,527), drop (0.395% and 0.416% functional, 0.493% and 0.520% at 1.25 times, 0.312% in
+BIST group 3), grid current, clock arrivals (skew 0.414 ns, SRAM leads 0.371 to 0.493 ns), gate
+enables (worst setup +0.513 ns, hold +0.325 ns), pinout, both tester replays (147 of 147 and 9,531
+of 9,531 bits), the spare check (21 rules), the spare reach (worst 158.5 um, limit 165 um) and the
+checksum proof.
