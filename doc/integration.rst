@@ -357,60 +357,57 @@ a net the netlist lacks.
 What was produced and checked
 -----------------------------
 
-``make handoff`` was run on the routed layout of release 1.2, which ``make signoff`` built in a
-clean checkout of commit 7e89cf5 (``release run 7e89cf5``: the ECO's routed DEF with SHA-256
-prefix 169c1ac0209e). It wrote every view above, and ``make handoff-check`` then passed: the netlist,
-the abstract and all three timing views have the same 69 ports, all three SPEF were read with no
-unresolved node, and each mode's constraints were read with its clocks (clk, smp_clk and tck, and
-rpt_clk in every mode but shift).
+``make handoff`` was run on the routed layout of release 1.3, which ``make signoff`` built in a
+clean checkout of commit 54a8965 (``release run 54a8965``: routed DEF with SHA-256 prefix
+c7ac6ecf5cd4). It wrote every view above, the spare map among them, and ``make handoff-check``
+then passed: the netlist, the abstract and all three timing views have the same 69 ports, all
+three SPEF were read with no unresolved node, and each mode's constraints were read with its
+clocks (clk, smp_clk and tck, and rpt_clk in every mode but shift).
 
-On release 1.1's layout (``release run 63ed0ca``: routed DEF with SHA-256 prefix 768558b9764c)
-every view above was written, and ``make handoff-check`` passed with the same 69 ports in the
-netlist, the abstract and all three timing views, all three SPEF read with no unresolved node, and
-each mode's constraints read with its clocks. ``make handoff-check-fails`` was not run again on the
-views of either release.
+On release 1.2's layout (``release run 7e89cf5``: the ECO's routed DEF with SHA-256 prefix
+169c1ac0209e) and on release 1.1's (``release run 63ed0ca``: 768558b9764c) every view was written
+and ``make handoff-check`` passed in the same way. ``make handoff-check-fails`` was not run again
+on the views of releases 1.1 to 1.3.
 
-The slack table and the comparison with flat timing below are those of release 1.0's views
-(``release run 4c5849d``). They were not run again on the views of releases 1.1 and 1.2, whose
-layouts differ by the clock gates and their trees, and by the ECO's cells.
-
-The sessions that wrote the timing views, one session for each corner, reported these worst
-slacks of the whole die in the func mode. They come from the hand-off's own extraction and are not
-the sign-off's.
+The sessions that wrote release 1.3's timing views, one session for each corner, reported these
+worst slacks of the whole die in the func mode (``release run 54a8965``). They come from the
+hand-off's own extraction and are not the sign-off's. The slow corner's setup figure is the core
+reset's recovery at the configuration unit's registers, which the sign-off reads at +0.097 ns.
 
 =================== ============= ============
 Corner              Setup (ns)    Hold (ns)
 =================== ============= ============
-slow_1p08V_125C     0.201         0.165
-typ_1p20V_25C       1.489         0.095
-fast_1p32V_m40C     1.349         0.048
+slow_1p08V_125C     0.002         0.304
+typ_1p20V_25C       1.197         0.186
+fast_1p32V_m40C     1.177         0.104
 =================== ============= ============
 
 ``make handoff-compare`` compares each timing view with flat timing of the routed netlist, with the
 same SPEF and constraints, by the worst setup and hold slack at every port, and prints both. It was
-run on the views above, after the release run. The view matches flat timing to within 4 ps on
-``smp_data``, ``smp_tag``, ``tms``, ``tdi`` and ``tdo`` at every corner. Elsewhere it differs as
-follows (view less flat, in ns):
+run on release 1.3's views in the release run's clone, after the release run. The view matches
+flat timing to within 4 ps on ``smp_data``, ``smp_tag``, ``tms``, ``tdi`` and ``tdo`` at every
+corner. Elsewhere it differs as follows (view less flat, in ns):
 
 =================== ================ ================ ================ ==========================
 Ports               slow             typ              fast             Cause
 =================== ================ ================ ================ ==========================
-rpt_data, rpt_valid -0.18 to -0.16   -0.12 to -0.11   -0.08 to -0.07   Setup, view pessimistic
-rpt_data, rpt_valid -8.7 to -8.6     -8.6             -8.6 to -8.5     Hold multicycle left out
-scan_in             +1.40 to +1.62   +0.85 to +0.98   +0.52 to +0.61   Scan link bound left out
-rst_n, smp_rst_n,   +0.92 to +1.00   +0.60 to +0.66   +0.41            Reset bound not reproduced
+rpt_data, rpt_valid -0.24 to -0.22   -0.15 to -0.14   -0.11 to -0.10   Setup, view pessimistic
+rpt_data, rpt_valid -8.7             -8.6             -8.6             Hold multicycle left out
+scan_in             +1.94 to +2.12   +1.17 to +1.25   +0.73 to +0.75   Scan link bound left out
+rst_n, smp_rst_n,   +0.98 to +1.36   +0.63 to +0.87   +0.42 to +0.56   Reset bound not reproduced
 trst_n
 =================== ================ ================ ================ ==========================
 
 The report bus is the one case that shows at the board. The constraints give its outputs a hold
 multicycle of one cycle, because the ``rpt_clk`` edge that rises with the launching ``clk`` edge
 never carries new data, and the views leave it out. In the views the report outputs therefore miss
-hold by up to 2.04 ns (slow), 1.39 ns (typ) and 1.00 ns (fast), where flat timing has more than
-6.6 ns to spare. If you time the die from the views, set the same hold multicycle on ``rpt_data``
+hold by up to 1.46 ns (slow), 1.10 ns (typ) and 0.84 ns (fast), where flat timing has more than
+7.2 ns to spare. If you time the die from the views, set the same hold multicycle on ``rpt_data``
 and ``rpt_valid`` against ``rpt_clk``. The ``scan_in`` and reset bounds are limits inside the die
 (``set_max_delay`` to the scan links, and from the reset pins to their synchronizers), which flat
-timing meets with 0.87 ns and 6.59 ns to spare at the slow corner. ``scan_out`` has no arcs in the
-views, because it is held low in the func mode.
+timing meets with 0.91 ns and 6.41 ns to spare at the slow corner. ``scan_out`` has no arcs in the
+views, because it is held low in the func mode. Release 1.0's views gave the same causes with
+figures within 0.8 ns of these.
 
 The following were not checked:
 

@@ -45,3 +45,5 @@ re-spin placement 2 (61 islands),placed,0.251,0.000,-0.491,,,
 re-spin layout 2 (61 islands),routed,-0.515,-1.513,0.059,,,
 re-spin layout 3 (setup repair after routing),routed,0.056,0.000,0.058,,,
 re-spin layout 4 (888ed3f),routed,0.097,0.000,0.058,,,
+record run 04cfb44,routed,0.097,0.000,0.058,,0,1203530
+release run 54a8965,routed,0.097,0.000,0.058,,0,1203530

@@ -639,3 +639,39 @@ BIST group 3), grid current, clock arrivals (skew 0.414 ns, SRAM leads 0.371 to 
 enables (worst setup +0.513 ns, hold +0.325 ns), pinout, both tester replays (147 of 147 and 9,531
 of 9,531 bits), the spare check (21 rules), the spare reach (worst 158.5 um, limit 165 um) and the
 checksum proof.
+
+Release run 54a8965 (release 1.3)
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release``, ``make handoff`` and ``make handoff-check`` ran in a
+fresh clone of commit 54a8965 with an empty ``build/`` and an empty ``HOME`` (``release run
+54a8965``). A first run of the same commands, in another fresh clone, was stopped by a restart of
+the machine during the own checks, after its sign-off had ended with the same verdict; the run
+was repeated whole, and these are the repeated run's figures. ``make signoff`` built the routed DEF
+of ``record run 04cfb44`` byte for byte (c7ac6ecf5cd4) and ended::
+
+    PASS  equiv        6 of 6 items passed, 200 s
+    PASS  bench        16 of 16 items passed, 205 s
+            note: the runs took 62 s in all; over 40 s makes gatesim and mutants slow
+    FAIL  mutants      1 of 2 items passed, 1822 s
+    PASS  gatesim      22 of 22 items passed, 1920 s
+    PASS  lvs          25 of 25 items passed, 2324 s
+    PASS  drc          3 of 3 items passed, 2502 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: not counted: 987 markers inside black boxes, where a bond pad meets its I/O cell (...)
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 132 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=66.28 period_ns=8.474 setup_slack_ns=0.096568 hold_slack_ns=0.058399 ...
+    SIGNOFF FAIL courser_chip (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels
+
+The mutant draw failed as its 'tool:' row says (25 of 30, the same five survivors), since a
+release allows nothing open. Every own check passed after it, with the record run's figures:
+floorplan (53.9% and 61.8%), chains (1,190 to 1,191 flops, 3 lockup latches) and shift (0 bits
+wrong), capture (900 patterns, no mismatch), the four-state run, drop (0.395% and 0.416%
+functional; shift 33.79 mW at the typical corner; BIST group 3 48.53 mW), grid current, clock
+arrivals (clk skew 0.414 ns, SRAM leads 0.371 to 0.493 ns), gate enables, pinout, both tester
+replays, the spare check and reach, and the checksum proof. ``make handoff`` wrote every view
+from the routed layout, the spare map among them, equal to ``doc/spare_map.csv``, and ``make
+handoff-check`` read them all back: 69 pins in each timing view, all three SPEF read, each mode's
+constraints read with its clocks, and no unread SPEF or SDC entry. The whole run took 88 minutes.
