@@ -647,6 +647,7 @@ Workload power                      about 66.2 mW against the goal of 70 mW
 Chain lengths                       9,525 flops: five chains of 1,191 and three of 1,190
 =================================== ===========================================================
 
-The signed-off layout holds these 857 spares in 61 islands, 11,037 um2 of cells, with chains of
-1,190 and 1,191 flops, and its workload power is 66.28 mW (``runs/respin.rst``).
+The layout of release 1.3 (``record run 04cfb44``) holds these 857 spares in 61 islands, 11,037
+um2 of cells, with chains of 1,190 and 1,191 flops, and its workload power is 66.28 mW
+(``runs/respin.rst``).
 

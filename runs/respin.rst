@@ -4,7 +4,7 @@ Re-spin of release 1.3
 Release 1.3 runs the whole flow again on release 1.2's function, with the same floorplan and
 spare cells in the base (Courser-CSD specification, section Spare cells). This record gives the
 runs that decided it: the first synthesis with the kept enable nets, three routed layouts whose
-sign-off timing failed and what mended each, and the layout that was signed off.
+sign-off timing failed and what mended each, and the layout that was released.
 
 First synthesis
 ---------------
@@ -108,7 +108,8 @@ shift              +13.787            +13.787, lane 0 to ``scan_out[1]``
 ================== ================== ======================================================
 
 The worst hold, +0.058 ns, is ``scan_in[1]`` into chain 1 in shift at the fast corner. This is
-the layout that was signed off.
+the layout that was released, which is not signed off while the mutant draw's 'tool:' row
+stands.
 
 Base-layer trial
 ----------------
