@@ -171,7 +171,10 @@ Pin        Side   Period                    Notes
 clk        north  8.474 ns (118 MHz)        Core clock. 40 ns during scan shift
 smp_clk    west   25 ns (40 MHz)            Forwarded with the sample bus. 40 ns during shift
 tck        south  100 ns (10 MHz)           JTAG clock. 40 ns during shift
-rpt_clk    east   16.948 ns                 Output, clk divided by 2, runs while rst_n is high
+rpt_clk    east   16.948 ns                 Output, clk divided by 2. Low while rst_n is low,
+                                            first rises on the third rising clk edge after
+                                            rst_n rises, or the fourth when rst_n rises close
+                                            to an edge
 rst_n      north  at least 4 clk periods    Core reset, active low. clk must run while it is low
 smp_rst_n  west   at least 4 smp_clk        Sample link reset, active low
                   periods
@@ -217,8 +220,9 @@ The SRAMs are tested by their BIST through the JTAG TAP, with ``test_mode`` at 0
 3. Wait 30,000 ``clk`` cycles.
 4. Load instruction BIST_STATUS (0x9) and shift out 12 bits until bit 0 (done) reads 1. Bits 11:1
    must then read 0.
-5. Load the table again, because the SRAMs now hold test patterns. BIST_CTRL cleared itself when
-   done rose, so no later release of ``rst_n`` starts another run.
+5. Load the table again, because the SRAMs now hold test patterns. The TAP clears BIST_CTRL
+   within three ``tck`` periods after done rises, which reading BIST_STATUS in step 4 gives. Until
+   then the bit reads 1, and a release of ``rst_n`` starts another run.
 
 IDCODE (0x1) reads 0x1C5D0001, which is also a quick check of the JTAG path on the board.
 

@@ -53,8 +53,9 @@ smp_tag   Meaning of smp_data
 ========= ================================================================
 
 Samples of different channels may be interleaved in any order, and samples may be placed between
-the words of a packet. Each channel must be fed at 125 kS/s, or faster up to the sustained rate
-that the workload test measures (figure ``sample_rate_ksps``). A channel's samples are numbered
+the words of a packet. Feed each channel at 125 kS/s. Up to the sustained rate that the workload
+test measures (figure ``sample_rate_ksps``) no hop is lost. A channel fed faster, up to a word
+every bus cycle, loses hops by the rule under Restarts and lost hops. A channel's samples are numbered
 from 0 after each core reset and each link reset. Samples 2h and 2h+1 form pair h, and h is the
 hop count of that pair.
 
@@ -337,7 +338,8 @@ Lost hop (3)     61:58    chan    Channel
                  15:0     count   LOST_HOPS after this loss
 ================ ======== ======= ===============================================================
 
-Records enter one queue of 256 entries. Each of the four sources holds one record that waits for
+Records enter one queue of 256 entries. Besides its 256 entries, one record waits beside the
+report bus while another is sent. Each of the four sources holds one record that waits for
 the queue. When two or more wait, they are written in the order detection, lost hop, restart,
 readback, one per clk cycle. A new record whose source still holds one is dropped, and so is a
 record written while the queue is full. Both increment ``RECORD_DROPS``. The order of records of
@@ -346,7 +348,9 @@ one source is kept.
 Report bus
 ----------
 
-``rpt_clk`` runs at half the core clock whenever ``rst_n`` is high. A record leaves as four beats,
+``rpt_clk`` runs at half the core clock. It is low while ``rst_n`` is low and first rises on the
+third rising edge of ``clk`` after ``rst_n`` rises, or the fourth when ``rst_n`` rises close to an
+edge. A record leaves as four beats,
 bits 63:48 first, then 47:32, 31:16 and 15:0. ``rpt_data`` and ``rpt_valid`` change on the falling
 edge of ``rpt_clk`` and are sampled by the receiver on its rising edge. ``rpt_valid`` is high for
 every beat of a record and low otherwise. Records may follow each other with no gap. The bus
@@ -431,6 +435,7 @@ BIST
 
 A BIST run starts when the BIST_CTRL bit, synchronized to clk, rises. It stops the engine (as if
 ``RUN`` were 0, and ``CONTROL.RUN`` is cleared), drops sample words and empties the report queue.
+A dropped word is not numbered.
 The pass in progress and the hops that wait for their pass are dropped as well, because the strips
 and the table are then under test. Records that wait for the queue at the start are dropped with
 it and are not counted in ``RECORD_DROPS``, while a record already on the report bus is finished.
@@ -447,21 +452,22 @@ Group SRAMs (fail bit)                 Ports                Cycles
 4     report queue (11)                the single port      2,560
 ===== ================================ ==================== =============
 
-A fail bit is set at the first compare that fails and stays set until the next BIST start or
-``rst_n``. The done bit rises 40 clk cycles after the last compare, after every fail bit is final,
+A fail bit is set at the first compare that fails. The next BIST start and ``rst_n`` clear the
+done bit and every fail bit. The done bit rises 40 clk cycles after the last compare, after every fail bit is final,
 and is the only BIST signal synchronized into tck. Read BIST_STATUS after done is 1. After a BIST
 run the SRAMs hold test patterns, so load the table again and set ``RUN``. The whole run takes
 28,160 cycles plus the start and done synchronization, under the 50,000 that the specification
 allows (figure ``bist_cycles``).
 
 The BIST_CTRL bit holds the request. Update-DR with 1 sets it, and a run starts when the bit,
-synchronized to clk, rises while no run is in progress. The TAP clears the bit itself within three
-``tck`` periods after done rises, so it reads 1 from the Update-DR until the run is done and 0
-after it, and no later release of ``rst_n`` starts another run. You need not shift 0 into it.
+synchronized to clk, rises while no run is in progress. The TAP clears the bit within three
+``tck`` periods after done rises, which reading BIST_STATUS gives. Until then the bit reads 1, and
+a release of ``rst_n`` starts another run.
 Other writes and resets act on the request as follows:
 
 * Update-DR with 0 clears the request. A run already started goes on to done.
 * ``trst_n`` clears the request, and a run already started goes on to done.
+* Test-Logic-Reset reached through ``tms`` leaves the request as it is.
 * A 1 written while a run is in progress starts no second run and is cleared at that run's done.
 
 ``rst_n`` aborts a run in progress. Its request is still set, so a new run starts at the release
@@ -563,6 +569,9 @@ Sample and a write of RUN         A sample that arrives before the header of a C
                                   changes ``RUN`` is taken with the old value, and one after its
                                   end word with the new value. A sample placed between the words
                                   of that packet may be taken with either.
+Register write and a pass         A pass compares with one value of ``THRESHOLD[c]``, and each
+                                  pair's setup uses one value of ``DECAY``. A pass or setup that
+                                  overlaps the write may use the old or the new value.
 ================================= =============================================================
 
 Release differences

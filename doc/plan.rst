@@ -443,8 +443,8 @@ The BIST runs March C- through the SRAMs' BIST ports in four groups, so that no 
 18.5 mW of SRAM load is active at once, in 28,160 core cycles. The TAP sequence for the tester is:
 load instruction BIST_CTRL (0x8) and shift 1 through Update-DR, wait 30,000 clk cycles, load
 BIST_STATUS (0x9), and shift 12 bits until bit 0 (done) reads 1. Bits 11:1 must then be 0. The
-TAP clears BIST_CTRL when done rises, so the sequence leaves no request that a later release of
-``rst_n`` would start again.
+TAP clears BIST_CTRL within three ``tck`` periods after done rises, which reading BIST_STATUS
+gives. Until then the bit reads 1, and a release of ``rst_n`` starts another run.
 
 Functional ECO (release 1.2)
 ----------------------------
