@@ -6,6 +6,7 @@ include tests/duty.mk
 include tests/gating.mk
 include tests/mutants.mk
 include tests/cut_trial.mk
+include tests/sweep.mk
 .DEFAULT_GOAL := all
 
 LANES ?= 2
@@ -77,9 +78,63 @@ model-test:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/bench
 
+# Metal-only ECO of release 1.4
+# The patches in eco/ are applied in the order of their names to a copy of the RTL, the testbench
+# and design.json, and the copy is synthesized by the same script as the release.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/courser_chip.v
+ECO_CONFIG := signoff/courser_chip_eco.toml
+ECO_SOURCES := design.json $(RTL) $(wildcard tb/*.sv tb/*.svh tb/*/*.sv tb/*/*.svh) $(ECO_PATCHES) \
+	scripts/eco_design.py
+
+.PHONY: eco-sources eco-synth eco-early eco-bench
+
+$(ECO_DIR)/sources.sha256: $(ECO_SOURCES)
+	$(call stamp,)
+
+$(ECO_DESIGN): $(ECO_DIR)/sources.sha256
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch -p1 -s -N -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	find $(ECO_SRC) -name '*.orig' -delete
+	python3 scripts/eco_design.py $(ECO_SRC)
+
+eco-sources: $(ECO_DESIGN)
+
+# The patched RTL files come with the copy, and synthesis hangs on their content.
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+$(ECO_RTL): $(ECO_DESIGN) ;
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk
+	$(call stamp,LANES=$(LANES))
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	@echo "synth: patched RTL, LANES=$(LANES)"
+	$(call synth_run,$(LANES),$(ECO_SYNTH_DIR),$(ECO_RTL))
+	@grep -h '^cells\|^area\|^worst slack' $(ECO_SYNTH_DIR)/results.txt
+
+eco-synth: $(ECO_NETLIST)
+
+# Constraints and structure of the patched netlist before layout
+eco-early: $(ECO_NETLIST)
+	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_NETLIST) --out $(ECO_SYNTH_DIR)/early
+
+# Testbench of the patched copy
+eco-bench: $(ECO_DESIGN)
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/ci/eco_bench
+
 # Placement and the rest of the layout
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
+include flow/eco.mk
+include flow/eco_checks.mk
 else
 place:
 	@echo "place: flow/flow.mk is missing" >&2
@@ -129,25 +184,34 @@ ci:
 	$(MAKE) --no-print-directory scan-sim
 
 # Full sign-off from a clean checkout, through the GDS
-# The level is signed off, and then the project's own checks of its final layout run, each even
-# when one before it fails: utilization and floorplan rules, the chains and their shift, the
-# two-pulse capture, the four-state simulation after reset, the drop in the functional, scan-shift
-# and BIST workloads, the grid's current density, the clock arrivals, the timing of the clock
-# gates' enables, the pinout, the replay of the tester's TAP and scan sequences, the spare map and
-# the spares' reach, and the proof of the packet checksum survivor. The target fails if the
-# sign-off or any of these checks does.
+# Both levels are built and signed off: courser_chip is release 1.3 as make rebuilds it, and
+# courser_chip_eco the metal-only fix of release 1.4 on its routed database. The sign-off runs one
+# level at a time, and the own checks of release 1.3's layout run beside the fix's sign-off. The
+# project's own checks of each final layout run even when one before them fails: utilization and
+# floorplan rules, the chains and their shift, the two-pulse capture, the four-state simulation
+# after reset, the drop in the functional, scan-shift and BIST workloads, the grid's current
+# density, the clock arrivals, the timing of the clock gates' enables, the pinout, the replay of
+# the tester's TAP and scan sequences, the spare map and the spares' reach, and the proof of the
+# packet checksum survivor. The fix's layout also runs the reset sweeps with the layout's delays.
+# The target fails if either sign-off or any of these checks does.
 # SIGNOFF_FLAGS passes options to the sign-off, such as --release.
 SIGNOFF_OWN_CHECKS := check-floorplan scan-final scan-capture xsim-final drop current-check clock-check \
 	enable-check pinout-check tap-replay scan-replay spare-check spare-reach mutant-proof
 
-signoff: $(NETLIST) gds
+signoff: $(NETLIST) gds $(ECO_NETLIST) eco
 	-$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/courser_chip
 	@failed=""; \
-	$(MAKE) --no-print-directory own-checks || failed=" own-checks"; \
-	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
-		build/signoff/courser_chip/report.json || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 & own=$$!; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/courser_chip_eco; \
+	wait $$own || failed=" own-checks"; \
+	cat build/signoff/own_checks.log; \
+	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks-eco"; \
+	for level in courser_chip courser_chip_eco; do \
+		python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+			build/signoff/$$level/report.json || failed="$$failed sign-off:$$level"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
-	echo "signoff: the sign-off and every own check passed"
+	echo "signoff: both sign-offs and every own check passed"
 
 # Run the own checks of the final layout, after the sign-off has written its parasitics
 # The drop runs its three workloads side by side, since one after another they take half an hour.

@@ -20,6 +20,9 @@ WORDS = BITS // 64
 START = time.time()
 VERBOSE = False
 
+# Spare flip-flops that stand for new registers of the patched netlist
+CLAIMED = set()
+
 # Spare types of an island, with the count that one island holds
 SPARES = {
     "inv": ("sg13g2_inv_1", 2),
@@ -1179,7 +1182,8 @@ class Search:
             driver = layout.driver[net]
             if net in layout.clock_nets or name in ("1'b0", "1'b1") or name.startswith("spare_"):
                 allowed[net] = False
-            elif driver is not None and layout.instances[driver[0]]["name"].startswith("spare_"):
+            elif driver is not None and layout.instances[driver[0]]["name"].startswith("spare_") \
+                    and layout.instances[driver[0]]["name"] not in CLAIMED:
                 allowed[net] = False
             elif driver is None and name not in layout.ports:
                 allowed[net] = False
@@ -1289,12 +1293,14 @@ class Search:
     def run(self, limit):
         layout = self.layout
         points = self.point_index()
+        self.differed = set()
         while True:
             values = layout.simulate(self.leaves)
             wrong = set(differing(layout, values, self.pairs, self.patched_values, self.skip))
             say(f"round {len(self.cuts) + 1}: {len(wrong)} compare points differ ({elapsed()})")
             if not wrong and not self.cuts:
                 fail("no compare point differs on the patterns, so there is nothing to cut")
+            self.differed |= {self.pairs[number][0] for number in wrong}
             if not wrong:
                 return
             if len(self.cuts) >= limit:
@@ -1541,6 +1547,8 @@ def main():
     parser.add_argument("--check-seeds", type=int, default=4)
     parser.add_argument("--limit", type=int, default=32, help="most cut nets")
     parser.add_argument("--verbose", action="store_true", help="report each candidate's new logic")
+    parser.add_argument("--spare-flop", nargs="*", default=[], metavar="REGISTER=SPARE",
+                        help="a new register of the patched netlist and the spare flip-flop that takes it")
     args = parser.parse_args()
     global VERBOSE
     VERBOSE = args.verbose
@@ -1555,6 +1563,18 @@ def main():
         f"{len(layout.net_names)} nets ({elapsed()})")
     patched = Netlist(args.patched, cells)
     say(f"{patched.path}: {len(patched.instances)} cells, {len(patched.gates)} gates ({elapsed()})")
+
+    # Give each new register the name of the spare flip-flop that takes it
+    for claim in args.spare_flop:
+        register, spare = claim.split("=")
+        found = [cell for cell in patched.instances if register_name(cell["name"]) == register]
+        if len(found) != 1:
+            fail(f"{register} names {len(found)} registers of the patched netlist")
+        if not any(cell["name"] == spare for cell in layout.instances):
+            fail(f"spare {spare} is not in the layout")
+        found[0]["name"] = spare
+        CLAIMED.add(spare)
+        say(f"new register {register} takes spare {spare}")
     pairs = pair_points(layout, patched)
 
     # Leave out the points that differ only in scan mode
@@ -1608,6 +1628,7 @@ def main():
     report.append(f"islands needed {islands} (" + ", ".join(f"{kind} {count} of {SPARES[kind][1]}"
                                                              for kind, count in by_kind.items() if count) + ")")
     (out / "cut.txt").write_text("\n".join(report) + "\n")
+    (out / "differing.txt").write_text("".join(f"{name}/{pin}\n" for name, pin in sorted(search.differed)))
     for line in report:
         say(line)
 
