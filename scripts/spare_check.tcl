@@ -133,6 +133,24 @@ result names [expr {[llength $bad_names] == 0}] [llength $bad_names] \
 result masters [expr {[llength $bad_masters] == 0}] [llength $bad_masters] \
   "spares of the wrong master" $bad_masters
 
+# Read the spares that a metal-only fix has taken into use
+# They keep their place, master and clock, and leave the rules on ties, open outputs, the reset
+# tree and the lone chain link, since the fix wires them into the logic.
+set in_use {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set stream [open $::env(SPARE_USED)]
+  set unknown {}
+  foreach name [split [string trim [read $stream]] "\n"] {
+    if {![dict exists $spares $name]} {
+      lappend unknown $name
+    }
+    lappend in_use $name
+  }
+  close $stream
+  result in_use [expr {[llength $unknown] == 0 && [llength $in_use] > 0}] [llength $in_use] \
+    "spares in use by the fix, listed in $::env(SPARE_USED)" $unknown
+}
+
 # Check the placement status
 set loose {}
 dict for {name spare} $spares {
@@ -253,7 +271,7 @@ set outputs 0
 set driving {}
 dict for {name spare} $spares {
   lassign $spare inst island type
-  if {$type ni $spare_gate_types && $type ni {dff tiehi}} {
+  if {($type ni $spare_gate_types && $type ni {dff tiehi}) || $name in $in_use} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -368,6 +386,10 @@ foreach name $flops {
   } elseif {[dict exists $map $name]} {
     set clock [lindex [dict get $map $name] 3]
   }
+  if {$name in $in_use} {
+    dict set domain_of $name [expr {$clock eq "clk" ? "core" : $clock}]
+    continue
+  }
   lassign [trace_back [$inst findITerm RESET_B]] source pin inversions
   set reset [list $source $pin [expr {$inversions % 2}]]
   set domain ""
@@ -454,6 +476,9 @@ proc scan_out_chain {inst} {
 set unchained {}
 foreach name $flops {
   set inst [lindex [dict get $spares $name] 0]
+  if {$name in $in_use} {
+    continue
+  }
   if {![dict exists $chain_of $name]} {
     lappend unchained "$name is not in the chain map"
     continue
