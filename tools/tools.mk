@@ -35,3 +35,12 @@ sim_rtl_run = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads $(THRE
 # Gate-level simulation
 # $(1) is the file list and $(2) the top. The kit's cell models run without their specify blocks.
 sim_gate_run = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --build-threads $(THREADS)
+
+# Gate-level simulation with the layout's delays
+# $(1) is the file list, $(2) the top and $(3) the SDF, annotated at its late values on the top's
+# instance dut. Timing checks are off, so no notifier turns a flop to X, and a test that needs a
+# window checks it itself. Each run takes one thread, since the sweeps run several side by side.
+sim_timed_run = $(SIM) sim -f $(1) --top $(2) -sdf max:$(2).dut=$(3) -notimingchecks --threads 1 --build-threads 1
+
+# Check the log of a timed run, named after the command, for an SDF annotated on every cell
+sim_timed_annotated = grep -q '^\[sdf\] .*: cells \([0-9]*\)/\1 matched (0 not found, 0 CELLTYPE mismatch).*; parse errors 0'
