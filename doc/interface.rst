@@ -108,10 +108,10 @@ E is handled by the first of these rules that applies:
 Let R be the first clk cycle of a BIST run in which ``STATUS`` bit 1 is 1, and F the first cycle
 after it in which the bit is 0 again. Rule 2 then applies to the end words taken in cycles R - 1 to
 F - 2. A write whose end word is taken in cycle R - 2 or earlier, or in cycle F - 1 or later, takes
-effect unless rule 1 applies. The start of the run clears ``RUN`` at the end of cycle R, so when
-``RUN`` was 1, the writes with end words up to cycle R fall under rule 1. A pass or a waiting hop
-in cycle R keeps ``STATUS`` bit 0 at 1 in cycle R + 1 as well, so an end word taken then also falls
-under rule 1 and is counted at the end of cycle R + 1.
+effect unless rule 1 applies. The start of the run clears ``RUN`` at the end of cycle R. When
+``RUN`` was 1, or a pass or a waiting hop was in cycle R, ``STATUS`` bit 0 is 1 in cycle R + 1 as
+well, so the writes with end words up to cycle R + 1 fall under rule 1 and each is counted at the
+end of its cycle E.
 
 At the pins, the cycle in which the core takes a word is known only to within the sample link's
 synchronizer, and the start of a run only to within the BIST_CTRL synchronizer, so a test at the
@@ -360,8 +360,13 @@ detector issues.
 Resets
 ------
 
-Each reset asserts asynchronously and is released inside the design by a synchronizer of its own
-clock, except ``trst_n``, which resets the TAP controller directly.
+Each reset may fall at any time and is released inside the design by a synchronizer of its own
+clock, except ``trst_n``, which resets the TAP controller directly. ``rst_n`` resets the core at
+once, except the registers that drive the table's enables and address, which it resets on the
+first or second clk edge after it falls. The table's pins therefore change only on clk edges, and
+no table word changes but the one whose write is in flight. ``smp_rst_n`` resets the sample side
+of the link at once and reaches the core on the second clk edge after it falls, so a link reset
+changes the core's registers only on clk edges.
 
 ========== ========================== =========================================================
 Reset      Minimum low time           Effect
@@ -577,8 +582,19 @@ Register write and a pass         A pass compares with one value of ``THRESHOLD[
 Release differences
 -------------------
 
-This page specifies releases 1.2 and 1.3, which behave alike at every pin and register: release
-1.3 is a new layout of release 1.2's function, and its spare cells are seen at no pin or
-register. Release 1.1 differs from them in one behaviour. A table write that
+This page specifies release 1.4. Releases 1.2 and 1.3 behave alike (release 1.3 is a new layout
+of release 1.2's function, and its spare cells are seen at no pin or register) and differ from
+1.4 in three behaviours:
+
+* ``rst_n`` cleared the registers at the table's enables and address at once, and ``smp_rst_n``
+  reached the core at once. A reset that fell close to a clk edge could then write a table word
+  at another address, load part of a register write, or count a dropped packet in ``MALFORMED``
+  twice or not at all.
+* The core side of the link entered reset as ``smp_rst_n`` fell. From 1.4 on it does so on the
+  second clk edge after, so up to two more words that the FIFO holds are taken.
+* ``STATUS`` bit 0 read 0 during a BIST run or a link reset even with ``RUN`` set, and ``RUN`` did
+  not by itself hold it at 1 in cycle R + 1 of a run (Configuration packets).
+
+Release 1.1 differs from 1.2 in one more behaviour. A table write that
 a BIST run refused at the table's port (rule 2 of Configuration packets) was lost and not counted
 in ``TABLE_DISCARDS``, so that release counted only the writes discarded while the engine was busy.
