@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/sweep/reset_sweep_tb.sv
-@@ -0,0 +1,785 @@
+@@ -0,0 +1,789 @@
 +// Reset sweeps on the routed netlist
 +
 +`timescale 1ns/1ps
@@ -398,6 +398,10 @@
 +    endcase
 +  endfunction
 +
++  function automatic string signed_step(int step);
++    return $sformatf("%s%0d", step < 0 ? "-" : "+", step < 0 ? -step : step);
++  endfunction
++
 +  // Read every configuration register and counter by readback packets
 +  task automatic read_registers(output logic [15:0] values[logic [7:0]], output bit complete);
 +    logic [63:0] record;
@@ -456,10 +460,10 @@
 +    malformed_step = int'(values[REG_MALFORMED]) - int'(link_expected[REG_MALFORMED]);
 +    restart_step = int'(values[REG_RESTARTS]) - int'(link_expected[REG_RESTARTS]);
 +    if (malformed_step != (taken ? 0 : 1))
-+      wrong = {wrong, $sformatf(", MALFORMED %+0d with the write %s, expected %+0d", malformed_step,
++      wrong = {wrong, $sformatf(", MALFORMED %s with the write %s, expected +%0d", signed_step(malformed_step),
 +                                taken ? "taken" : "dropped", taken ? 0 : 1)};
 +    if (restart_step != 1)
-+      wrong = {wrong, $sformatf(", RESTARTS %+0d, expected +1", restart_step)};
++      wrong = {wrong, $sformatf(", RESTARTS %s, expected +1", signed_step(restart_step))};
 +    link_expected[REG_MALFORMED] = values[REG_MALFORMED];
 +    link_expected[REG_RESTARTS] = values[REG_RESTARTS];
 +    link_expected[REG_THRESHOLD + 8'd3] = threshold;
