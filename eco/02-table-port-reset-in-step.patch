@@ -1,10 +1,11 @@
 Reset the registers at the table's control pins on a clk edge.
-table_rst_n falls on the second clk edge after core_rst_n falls, rises with core_rst_n, and equals
-core_rst_n in test mode. It resets the registers whose outputs reach the table's A_MEN, A_WEN,
-A_ADDR and A_BIST_EN: table_wr_valid in the configuration unit, the chirp queue's valid bits, the
-scheduler's pass flag and twiddle count, and bist_active. link_hold is formed from table_rst_n
-in place of core_rst_n, so the twiddle request's abort and every other use of link_hold change
-only on clk edges. table_discard and the scheduler's bank select stay on core_rst_n.
+table_rst_n falls on the first or second clk edge after core_rst_n falls, rises with core_rst_n,
+and equals core_rst_n in test mode. It resets the registers whose outputs reach the table's
+A_MEN, A_WEN, A_ADDR and A_BIST_EN: table_wr_valid in the configuration unit, the chirp queue's
+valid bits, the scheduler's pass flag and twiddle count, and bist_active. The twiddle request
+takes the link's own reset in place of link_hold, whose core reset term reaches pass_active
+through table_rst_n, so no term of the table's pins follows rst_n between clk edges.
+table_discard and the scheduler's bank select stay on core_rst_n.
 
 --- a/rtl/cfg_decoder.sv
 +++ b/rtl/cfg_decoder.sv
@@ -90,15 +91,6 @@ only on clk edges. table_discard and the scheduler's bank select stay on core_rs
    // The core side of the link follows the core reset as well, so both release on one edge
    // after rst_n and no link restart is seen at power-up. smp_rst_n also asserts on a clk edge,
    // because link_hold reaches data inputs and clock-gate enables.
-@@ -64,7 +79,7 @@
-   );
- 
-   assign link_rst_n = core_rst_n & link_seen_n;
--  assign link_hold = !link_rst_n;
-+  assign link_hold = !(table_rst_n & link_seen_n);
-   assign link_raw_n = rst_n & smp_rst_n;
- 
-   reset_sync u_sample_reset (
 @@ -137,6 +152,7 @@
    cfg_decoder u_cfg (
      .clk(clk),
@@ -115,7 +107,7 @@ only on clk edges. table_discard and the scheduler's bank select stay on core_rs
      .scan_en(scan_en),
      .word_valid(word_valid),
      .word_tag(word_tag),
-@@ -328,6 +345,7 @@
+@@ -328,10 +345,12 @@
    ) u_sched (
      .clk(clk),
      .rst_n(core_rst_n),
@@ -123,7 +115,12 @@ only on clk edges. table_discard and the scheduler's bank select stay on core_rs
      .scan_en(scan_en),
      .run(run),
      .restart_all(restart_all),
-@@ -510,6 +528,7 @@
+     .link_hold(link_hold),
++    .link_seen_n(link_seen_n),
+     .bist_active(bist_active),
+     .engine_running(engine_running),
+     .hop_valid(hop_valid),
+@@ -510,6 +529,7 @@
    mbist_ctrl u_bist (
      .clk(clk),
      .rst_n(core_rst_n),
@@ -133,7 +130,7 @@ only on clk edges. table_discard and the scheduler's bank select stay on core_rs
      .bist_active(bist_active),
 --- a/rtl/hop_sched.sv
 +++ b/rtl/hop_sched.sv
-@@ -5,6 +5,7 @@
+@@ -5,11 +5,13 @@
  ) (
    input  logic clk,
    input  logic rst_n,
@@ -141,7 +138,25 @@ only on clk edges. table_discard and the scheduler's bank select stay on core_rs
    input  logic scan_en,
  
    input  logic run,
-@@ -319,25 +320,29 @@
+   input  logic restart_all,
+   input  logic link_hold,
++  input  logic link_seen_n,
+   input  logic bist_active,
+   output logic engine_running,
+ 
+@@ -112,7 +114,10 @@
+   logic issue_last;
+   logic start;
+ 
+-  assign twiddle_req = pass_active && !abort;
++  // Leave the core reset out of the request
++  // It reaches pass_active on a clk edge through table_rst_n, so the table's enable and address
++  // never follow rst_n between edges.
++  assign twiddle_req = pass_active && link_seen_n && !bist_active;
+ 
+   // Report the engine busy until its last pass has been written back
+   // The table must not change under a pass that still drains after RUN is cleared.
+@@ -319,25 +324,29 @@
      else if (slot_valid[7] && slot_t[7] == 8'd0)
        first_pending <= 1'b0;
  
