@@ -12,8 +12,8 @@ ECO_CUT_DIR := $(ECO_DIR)/cut
 ECO_FINAL := $(ECO_DIR)/final
 
 # New registers of the patched RTL and the spare flip-flops that take them, beside the core reset
-ECO_SPARE_FLOPS := u_core.u_table_reset.u_stage0=spare_x2y6_dff_0 \
-	u_core.u_table_reset.u_stage1=spare_x3y6_dff_0
+ECO_SPARE_FLOPS := u_core.u_table_reset.u_stage0=spare_x3y3_dff_0 \
+	u_core.u_table_reset.u_stage1=spare_x3y4_dff_0
 
 ECO_MAKE = taskset -c $(ROUTE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \

@@ -61,6 +61,12 @@ OWN_ECO_ARGS_spare-reach = SPARE_DEF=$(OWN_ECO_DEF) SPARE_DIR=$(CURDIR)/$(OWN_EC
 # Checksum survivor proof, on the patched decoder
 OWN_ECO_ARGS_mutant-proof = MUTANT_DIR=$(OWN_ECO_DIR)/mutants MUTANT_RTL=$(OWN_ECO_RTL)
 
+# Reset sweeps with the fixed layout's delays
+OWN_ECO_RESULTS = build/flow/results/ihp-sg13g2/courser_chip/eco
+OWN_ECO_ARGS_reset-sweep = SWEEP_NETLIST=$(OWN_ECO_NETLIST) SDF_DB=$(OWN_ECO_RESULTS)/6_final.odb \
+	SWEEP_DIR=$(OWN_ECO_DIR)/sweep SWEEP_SRC=$(OWN_ECO_SOURCE_DIR)
+OWN_ECO_CHECKS = $(SIGNOFF_OWN_CHECKS) reset-sweep
+
 # Run one own check on the fixed layout, as in make own-eco-drop
 own-eco-%: $(OWN_ECO_SOURCE_DIR)/design.json
 	$(MAKE) --no-print-directory $(OWN_CHECK_FLAGS_$*) $(OWN_ECO_ARGS_$*) $*
@@ -68,7 +74,7 @@ own-eco-%: $(OWN_ECO_SOURCE_DIR)/design.json
 # Run every own check on the fixed layout, each even when one before it fails
 own-checks-eco: $(OWN_ECO_SOURCE_DIR)/design.json
 	@failed=""; \
-	$(foreach check,$(SIGNOFF_OWN_CHECKS),echo "own-checks-eco: $(check)"; \
+	$(foreach check,$(OWN_ECO_CHECKS),echo "own-checks-eco: $(check)"; \
 		$(MAKE) --no-print-directory $(OWN_CHECK_FLAGS_$(check)) $(OWN_ECO_ARGS_$(check)) $(check) \
 		|| failed="$$failed $(check)"; ) \
 	if [ -n "$$failed" ]; then echo "own-checks-eco: failed:$$failed" >&2; exit 1; fi; \

@@ -214,6 +214,21 @@ def main():
                 pins[pin] = copies[0][1]
         say(f"{name} ({master}) takes {spare}, {choices[0][0]:.0f} um from its pins' centre")
 
+    # Read each moved input from the nearest copy of its net with room for a load
+    for number, (name, pin, net) in enumerate(moves):
+        if name not in places or is_output(name, pin) or net not in root_of:
+            continue
+        copies = sorted((distance(places[name], places[driver_of[copy]]) + BUFFER_UM * depth_of[copy], copy)
+                        for copy in copies_of[root_of[net]]
+                        if driver_of.get(copy) in places and (load_count[copy] < MOST_LOADS or copy == net))
+        if copies and copies[0][1] != net:
+            load_count[net] -= 1
+            load_count[copies[0][1]] += 1
+            say(f"{name}/{pin} reads {copies[0][1]}, a copy of {net} behind {depth_of[copies[0][1]]} buffers, "
+                f"in place of one behind {depth_of[net]}")
+            moves[number] = (name, pin, copies[0][1])
+            cut[name][1][pin] = copies[0][1]
+
     # Write the connections: new cells by their spares' names, constants from the island's tie cells
     connections = []
     tie_masters = {"1'b0": "sg13g2_tielo", "1'b1": "sg13g2_tiehi"}
