@@ -11,6 +11,14 @@ from pathlib import Path
 # Fanout limit of the kit's cells
 MOST_LOADS = 8
 
+# Wire that a new load on the root of a buffered net or its first buffer stands for, in um, since
+# it slows every branch: the core reset's bypass mux, loaded with 200 um more, cost its slowest
+# branch 0.1 ns
+ROOT_UM = 400
+
+# Distance over which a spare buffer drives a branch without a repeater, in um
+REPEAT_UM = 400
+
 # Wire that one buffer of a tree stands for, in um, when a new cell picks the copy of a net that
 # it reads: a deep copy of the reset tree arrives nanoseconds after its root
 BUFFER_UM = 60
@@ -147,23 +155,62 @@ def main():
             else:
                 load_count[net] += 1
 
+    # Follow buffers and inverters back to the net that they copy, counting the inverters
     def root(net):
         depth = 0
+        inverted = False
         while net in driver_of and depth < 1000:
             master, pins = cut[driver_of[net]]
-            if not master.startswith("sg13g2_buf_") or driver_of[net].startswith("spare_"):
+            if driver_of[net].startswith("spare_") or not (master.startswith("sg13g2_buf_")
+                                                           or master.startswith("sg13g2_inv_")):
                 break
+            inverted ^= master.startswith("sg13g2_inv_")
             net = pins["A"]
             depth += 1
-        return net, depth
+        return net, depth, inverted
 
     root_of = {}
     depth_of = {}
+    inverted_of = {}
     copies_of = defaultdict(list)
     for net in driver_of:
         if not net.startswith("cut_"):
-            root_of[net], depth_of[net] = root(net)
+            root_of[net], depth_of[net], inverted_of[net] = root(net)
             copies_of[root_of[net]].append(net)
+
+    # Choose the copy of a net that a pin at point reads: one of the same sense, or one of the
+    # other sense behind a new inverter, whichever is nearer counting each stage as BUFFER_UM
+    new_inverters = []
+
+    def nearest_copy(point, net):
+        options = []
+        for copy in copies_of[root_of[net]]:
+            if driver_of.get(copy) not in places or (load_count[copy] >= MOST_LOADS and copy != net):
+                continue
+            stages = depth_of[copy] + (inverted_of[copy] != inverted_of[net])
+            root_penalty = ROOT_UM if depth_of[copy] <= 1 and len(copies_of[root_of[net]]) > 1 else 0
+            options.append((distance(point, places[driver_of[copy]]) + BUFFER_UM * stages + root_penalty, copy))
+        if not options:
+            return net
+        best = min(options)[1]
+        if best == net:
+            return net
+        load_count[net] -= 1
+        load_count[best] += 1
+        if inverted_of[best] == inverted_of[net]:
+            return best
+        choices = sorted((distance(point, island_place[island]), island)
+                         for (island, kind), names in free.items() if kind == "sg13g2_inv_1" and names)
+        if not choices:
+            fail(f"no free inverter is left to read {best} for {net}")
+        inverter = free[(choices[0][1], "sg13g2_inv_1")].pop(0)
+        places[inverter] = (float(spares[inverter]["x_um"]), float(spares[inverter]["y_um"]))
+        output = f"eco_{inverter}_y"
+        new_inverters.append((inverter, best, output))
+        cut[inverter] = ("sg13g2_inv_1", {"A": best, "Y": output})
+        driver_of[output] = inverter
+        load_count[output] = 1
+        return output
 
     # Cells are taken from the cut's output back to its inputs, so that each cell sees where its
     # loads went. A driver of a wide net, such as an input pad, counts only when nothing else does.
@@ -203,31 +250,21 @@ def main():
         for pin, net in pins.items():
             if is_output(name, pin) or net.startswith("1'b") or net not in root_of:
                 continue
-            copies = sorted((distance(places[spare], places[driver_of[copy]]) + BUFFER_UM * depth_of[copy], copy)
-                            for copy in copies_of[root_of[net]]
-                            if driver_of.get(copy) in places and (load_count[copy] < MOST_LOADS or copy == net))
-            if copies and copies[0][1] != net:
-                load_count[net] -= 1
-                load_count[copies[0][1]] += 1
-                say(f"{name}/{pin} reads {copies[0][1]}, a copy of {net} behind "
-                    f"{depth_of[copies[0][1]]} buffers, in place of one behind {depth_of[net]}")
-                pins[pin] = copies[0][1]
+            copy = nearest_copy(places[spare], net)
+            if copy != net:
+                say(f"{name}/{pin} reads {copy} in place of {net}, {depth_of[net]} stages from their root")
+                pins[pin] = copy
         say(f"{name} ({master}) takes {spare}, {choices[0][0]:.0f} um from its pins' centre")
 
     # Read each moved input from the nearest copy of its net with room for a load
     for number, (name, pin, net) in enumerate(moves):
         if name not in places or is_output(name, pin) or net not in root_of:
             continue
-        copies = sorted((distance(places[name], places[driver_of[copy]]) + BUFFER_UM * depth_of[copy], copy)
-                        for copy in copies_of[root_of[net]]
-                        if driver_of.get(copy) in places and (load_count[copy] < MOST_LOADS or copy == net))
-        if copies and copies[0][1] != net:
-            load_count[net] -= 1
-            load_count[copies[0][1]] += 1
-            say(f"{name}/{pin} reads {copies[0][1]}, a copy of {net} behind {depth_of[copies[0][1]]} buffers, "
-                f"in place of one behind {depth_of[net]}")
-            moves[number] = (name, pin, copies[0][1])
-            cut[name][1][pin] = copies[0][1]
+        copy = nearest_copy(places[name], net)
+        if copy != net:
+            say(f"{name}/{pin} reads {copy} in place of {net}, {depth_of[net]} stages from their root")
+            moves[number] = (name, pin, copy)
+            cut[name][1][pin] = copy
 
     # Write the connections: new cells by their spares' names, constants from the island's tie cells
     connections = []
@@ -245,6 +282,9 @@ def main():
         tie_nets[net] = tie
         return net, tie
 
+    for inverter, source, output in new_inverters:
+        connections += [(inverter, "A", source), (inverter, "Y", output)]
+        say(f"{inverter} turns {source} into {output}")
     for name, pin, net in moves + [(taken[name], pin, net) for name in order for pin, net in added[name][1].items()]:
         if net.startswith("1'b"):
             net, tie = tie_net(net, places[name])
@@ -262,6 +302,16 @@ def main():
             else:
                 loads[net].append((taken.get(name, name), pin))
     final = {(inst, pin): net for inst, pin, net in connections}
+
+    def take_buffer(point):
+        choices = sorted((distance(point, island_place[other]), other)
+                         for (other, kind), names in free.items() if kind == "sg13g2_buf_2" and names)
+        if not choices:
+            fail("no free buffer is left")
+        buffer = free[(choices[0][1], "sg13g2_buf_2")].pop(0)
+        places[buffer] = (float(spares[buffer]["x_um"]), float(spares[buffer]["y_um"]))
+        return buffer
+
     for net in sorted({net for _, _, net in connections}):
         if net in tie_nets or net not in drivers or len(loads.get(net, [])) <= MOST_LOADS:
             continue
@@ -276,16 +326,26 @@ def main():
                  for start in range(0, len(group), MOST_LOADS)]
         if kept + len(parts) > MOST_LOADS:
             fail(f"net {net} keeps {kept} loads and needs {len(parts)} buffers for its {len(moved)} new ones")
+        # A spare gate drives its branches through a buffer of its own island, and a branch more
+        # than REPEAT_UM from that buffer through one more buffer halfway
+        source = net
+        driver = drivers[net]
+        if driver in spares and spares[driver]["master"] not in ("sg13g2_buf_2", "sg13g2_sdfrbpq_1"):
+            head = take_buffer(places[driver])
+            source = f"eco_{net}_head"
+            connections += [(head, "A", net), (head, "X", source)]
+            say(f"net {net}: {head} drives its branches from {driver}")
+            driver = head
         for number, (island, part) in enumerate(parts):
-            point = centre([places[inst] for inst, _ in part])
-            choices = sorted((distance(point, island_place[other]), other)
-                             for (other, kind), names in free.items() if kind == "sg13g2_buf_2" and names)
-            if not choices:
-                fail(f"no free buffer is left for net {net}")
-            buffer = free[(choices[0][1], "sg13g2_buf_2")].pop(0)
+            buffer = take_buffer(centre([places[inst] for inst, _ in part]))
             branch = f"eco_{net}_{number}"
-            connections.append((buffer, "A", net))
-            connections.append((buffer, "X", branch))
+            feed = source
+            if distance(places[driver], places[buffer]) > REPEAT_UM:
+                middle = take_buffer(centre([places[driver], places[buffer]]))
+                feed = f"eco_{net}_{number}_middle"
+                connections += [(middle, "A", source), (middle, "X", feed)]
+                say(f"net {net}: {middle} repeats the branch to {buffer}")
+            connections += [(buffer, "A", feed), (buffer, "X", branch)]
             for inst, pin in part:
                 connections.append((inst, pin, branch))
             say(f"net {net}: {buffer} drives {len(part)} of its new loads near island {island}")
