@@ -25,7 +25,7 @@ OWN_ECO_ARGS_scan-final = SCAN_FINAL_NETLIST=$(OWN_ECO_NETLIST) SCAN_FINAL_DIR=$
 # The fixed netlist is captured against release 1.3's routed netlist, which 1.3's own scan-capture
 # holds to its placed netlist. A captured bit may differ only at a register whose inputs the cut
 # found to differ between the two netlists (differing.txt of the cut).
-OWN_ECO_CAPTURE_ALLOW = $(shell sed 's|/[A-Z_]*$$||' $(OWN_ECO_CUT_DIR)/differing.txt 2>/dev/null | sort -u)
+OWN_ECO_CAPTURE_ALLOW = $(shell grep -E '/(D|RESET_B)$$' $(OWN_ECO_CUT_DIR)/differing.txt 2>/dev/null | sed 's|/[A-Z_]*$$||' | sort -u)
 
 OWN_ECO_ARGS_scan-capture = CAPTURE_REF=$(OWN_ECO_RELEASE_DIR)/courser_chip.v CAPTURE_DUT=$(OWN_ECO_NETLIST) \
 	CAPTURE_DIR=$(OWN_ECO_DIR)/scan/capture SCAN_BENCH=$(OWN_ECO_TB) CAPTURE_ALLOW="$(OWN_ECO_CAPTURE_ALLOW)"

@@ -1,7 +1,8 @@
 # Courser-CSD hand-off views
 
-# The views come from the final layout; HANDOFF_FINAL names another folder of final results.
-HANDOFF_FINAL ?= $(FINAL_DIR)
+# The views of release 1.4 come from the metal-only fix's final layout; HANDOFF_FINAL=$(FINAL_DIR)
+# gives release 1.3's.
+HANDOFF_FINAL ?= $(CURDIR)/$(ECO_DIR)/final
 HANDOFF_DIR := $(CURDIR)/build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_DEF := $(HANDOFF_FINAL)/courser_chip.def
