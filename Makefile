@@ -168,10 +168,12 @@ early-placed:
 ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory eco-bench
 	$(MAKE) --no-print-directory gating-tests
 	$(MAKE) --no-print-directory gating-tests-fails
 	$(MAKE) --no-print-directory mutant-proof-fails
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory eco-early
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory equiv-fails
