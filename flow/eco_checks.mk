@@ -59,7 +59,10 @@ OWN_ECO_ARGS_spare-check = SPARE_DEF=$(OWN_ECO_DEF) SPARE_USED=$(CURDIR)/$(OWN_E
 OWN_ECO_ARGS_spare-reach = SPARE_DEF=$(OWN_ECO_DEF) SPARE_DIR=$(CURDIR)/$(OWN_ECO_DIR)/spares
 
 # Checksum survivor proof, on the patched decoder
-OWN_ECO_ARGS_mutant-proof = MUTANT_DIR=$(OWN_ECO_DIR)/mutants MUTANT_RTL=$(OWN_ECO_RTL)
+# Both copies take the table port's reset from the miter's rst_n, which it follows but for the one
+# or two clk edges after rst_n falls.
+OWN_ECO_ARGS_mutant-proof = MUTANT_DIR=$(OWN_ECO_DIR)/mutants MUTANT_RTL=$(OWN_ECO_RTL) \
+	MUTANT_EXTRA_PORTS=".table_rst_n(rst_n)"
 
 # Reset sweeps with the fixed layout's delays
 OWN_ECO_RESULTS = build/flow/results/ihp-sg13g2/courser_chip/eco

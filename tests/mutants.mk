@@ -8,10 +8,17 @@ MUTANT_PATCHES := tests/cases/mutants/packet_check_hold.patch tests/cases/mutant
 
 .PHONY: mutant-proof mutant-proof-fails
 
+# Ports that a patched decoder adds, each joined to a net of the miter in both copies
+MUTANT_EXTRA_PORTS ?=
+
 # Copy the decoder, and write each mutated copy under the name cfg_decoder_mutant
 $(MUTANT_DIR)/inputs.stamp: $(MUTANT_SOURCES) $(MUTANT_PATCHES)
 	rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)
 	cp $(MUTANT_SOURCES) $(MUTANT_DIR)/
+	if [ -n '$(MUTANT_EXTRA_PORTS)' ]; then \
+		sed -i 's/^    [.]clk, [.]rst_n, /&$(MUTANT_EXTRA_PORTS), /' $(MUTANT_DIR)/packet_check_miter.sv \
+		&& test $$(grep -c -F '$(MUTANT_EXTRA_PORTS)' $(MUTANT_DIR)/packet_check_miter.sv) = 2 || exit 1; \
+	fi
 	for name in hold accumulate; do \
 		cp $(MUTANT_RTL)/cfg_decoder.sv $(MUTANT_DIR)/$$name.sv \
 			&& (cd $(MUTANT_DIR) && patch -s $$name.sv) < tests/cases/mutants/packet_check_$$name.patch \
