@@ -280,6 +280,11 @@ differs from what its generator writes.
 Release differences
 -------------------
 
+Release 1.4 is a metal-only fix of release 1.3: its cells, clock tree, scan chains, pads, pinout
+and tester files are release 1.3's, and only Metal1 to Metal5, their vias and 18 spare cells that
+they connect differ. Its behaviour differs from release 1.3's in three points, at the resets and
+in ``STATUS`` bit 0 (Courser-CSD interface, section Release differences).
+
 Release 1.3 has the function of release 1.2, bit for bit, built by the whole flow on the same
 floorplan, pads and pinout. Its cells, clock tree, scan chains and tester files are new, and its
 base holds spare cells (below). Release 1.2 differs from release 1.1 in one behaviour: a table
@@ -311,13 +316,17 @@ type, clock, island and place. A metal-only fix uses them as follows:
    up, and the spares that it connects named under ``except``.
 
 The report port registers, the clock trees and gates, falling-edge and synchronizer flops, and
-registers wider than a bit or two are out of metal-only reach.
+registers wider than a bit or two are out of metal-only reach. Release 1.4 connects 18 spares (the
+clk flops of islands x3y3 and x3y4, an OAI21 and two inverters of x3y4, ten buffers and three
+tie-high cells), which ``make eco-cut`` lists in ``build/eco/cut/spares_used.txt``. A later fix
+takes its spares from the others.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff`` from the routed layout that ``make
-route`` and ``make gds`` leave in ``build/flow/final``, and then reads each one back. It never starts the layout itself, and each view is written
+``make handoff`` writes the views below into ``build/handoff`` from the routed layout of release
+1.4 that ``make eco`` leaves in ``build/eco/final`` (``HANDOFF_FINAL=$PWD/build/flow/final`` takes
+release 1.3's), and then reads each one back. It never starts the layout itself, and each view is written
 again only when the routed layout or the view's own script or constraints change. It stops when
 the GDS is older than the routed DEF, because the GDS has then not followed the last routing. Every run is pinned to three CPUs
 (``HANDOFF_CPUS``, default 12-14, and ``HANDOFF_THREADS``).

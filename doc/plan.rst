@@ -651,3 +651,54 @@ The layout of release 1.3 (``record run 04cfb44``) holds these 857 spares in 61 
 um2 of cells, with chains of 1,190 and 1,191 flops, and its workload power is 66.28 mW
 (``runs/respin.rst``).
 
+
+Metal-only fix (release 1.4)
+----------------------------
+
+Release 1.4 mends three faults of release 1.3 in Metal1 to Metal5 and their vias, with spare
+cells of the base. The interface page (Resets, Configuration packets, Release differences) gives
+the behaviour that changes.
+
+* ``smp_rst_n`` cleared the core side's link synchronizer at once, so ``link_hold`` rose between
+  clk edges and reached registers as data and clock-gate enables. The synchronizer now clocks
+  ``smp_rst_n`` through both its flops (``reset_sync`` with ``SYNC_ASSERT``), so the link reset
+  reaches the core on the second clk edge after it falls and is released as before.
+* Registers with an asynchronous reset drove the table SRAM's enable, write enable, address and
+  BIST select. A second synchronizer gives ``table_rst_n``, which falls on the first or second clk
+  edge after ``core_rst_n`` falls, rises with it, and equals it in test mode. ``table_wr_valid``,
+  the chirp queue's valid bits, the scheduler's ``pass_active`` and twiddle count, and
+  ``bist_active`` are reset by it, and the twiddle request reads the link's own reset in place of
+  ``link_hold``, whose core reset term it no longer needs.
+* ``STATUS`` bit 0 takes ``RUN`` unmasked, so it reads 1 while ``RUN`` is set during a BIST run.
+
+Nothing else changes. The patches in ``eco/`` hold the change (01 to 03) and its tests (04, the
+``bist_busy`` bench run, and 05, the reset sweeps with the layout's delays).
+
+Cut and spares
+~~~~~~~~~~~~~~
+
+``make eco`` synthesizes the patched copy, and ``scripts/metal_cut.py`` finds the cut on release
+1.3's routed netlist, with the two new synchronizer flops taken by the spare flops of islands x3y3
+and x3y4, 140 and 174 um from the core reset's bypass mux. The cut is 15 nets with five new
+cells: ``table_rst_n`` as one OAI21 with an inverter, three tie-high cells for the flops that lose
+their reset, and moved pins for the link synchronizer's D pin, the twiddle request's term and the
+busy bit. ``scripts/eco_spares.py`` places each new cell in the nearest island with a free cell of
+its type, reads each net from its nearest copy in the reset and signal trees (counting a buffer
+stage as 60 um, and a new load on a tree's root or first buffer as 400 um more), and drives the
+13 reset pins of ``table_rst_n`` from a buffer in the OAI21's island through five branch buffers
+and four repeaters. The sign-off's equivalence proves the fixed netlist equal to the patched RTL.
+
+============================== ==============================================================
+Item                           Figure
+============================== ==============================================================
+Spares connected               18 of 857: 2 flip-flops, 1 OAI21, 2 inverters, 10 buffers and
+                               3 tie-high cells, in 11 islands
+Pins connected                 53
+Nets routed again              49, against a goal of at most 192 (twice the 96 nets that the
+                               first cut touched)
+Cells added, moved or removed  none
+============================== ==============================================================
+
+The spares that the fix uses are listed under ``except`` of the fix's ``[frozen]`` table and in
+the spare check's list (``build/eco/cut/spares_used.txt``), which exempts them from the tie,
+open-output, reset and chain-link rules. A later fix takes its spares from the others.
