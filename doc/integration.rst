@@ -313,7 +313,7 @@ type, clock, island and place. A metal-only fix uses them as follows:
    spare buffer.
 4. Sign the fix off as its own level, with ``[frozen]`` keeping ``base_layers``, ``ports``,
    ``pins``, ``pin_order``, ``outline`` and ``clock_tree``, the layers up to Cont and from TopVia1
-   up, and the spares that it connects named under ``except``.
+   up. A spare that the fix connects keeps its place and cell, so it needs no exception.
 
 The report port registers, the clock trees and gates, falling-edge and synchronizer flops, and
 registers wider than a bit or two are out of metal-only reach. Release 1.4 connects 18 spares (the

@@ -699,6 +699,6 @@ Nets routed again              49, against a goal of at most 192 (twice the 96 n
 Cells added, moved or removed  none
 ============================== ==============================================================
 
-The spares that the fix uses are listed under ``except`` of the fix's ``[frozen]`` table and in
-the spare check's list (``build/eco/cut/spares_used.txt``), which exempts them from the tie,
+The spares that the fix uses are listed in the spare check's list
+(``build/eco/cut/spares_used.txt``), which exempts them from the tie,
 open-output, reset and chain-link rules. A later fix takes its spares from the others.

@@ -168,27 +168,24 @@ files = ["build/eco/src/tb/courser_tb_pkg.sv", "build/eco/src/tb/sample_host.sv"
 timescale = "1ns/1ps"
 plusargs = ["+cases=tests/cases/gating/link_reset"]
 
-# The fix's size: no cell added, and at most twice the 96 nets that the cut's connections touched
-# before the first layout of the fix
+# The fix's size. No instance is added, moved or resized, which [frozen] base_layers holds. The
+# figure cells_added counts a cell that had no connection in the start and has one in the fix: the
+# cut's three tie-high cells, which hold the RESET_B pins of the two synchronizers of the link
+# reset and of the two spare flops, are the only cells that the cut asks for without an input, so
+# it may count those three and no more. The nets routed again are at most twice the 96 nets that
+# the cut's connections touched before the first layout of the fix.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 3
 
 [[goal]]
 figure = "nets_rerouted"
 max = 192
 
 # Release 1.3's routed layout, as make rebuilds it, is the start. The fix changes Metal1 to
-# Metal5 and their vias only, and connects the spares listed under except.
+# Metal5 and their vias only. The spares that it connects keep their places and cells, so the
+# frozen kinds see no change on them and none is listed as an exception.
 [frozen]
 start = "build/flow/final/courser_chip.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = [
-  "spare_x0y6a_tiehi_0", "spare_x1y6_buf_0", "spare_x2y5_buf_0", "spare_x3y3_buf_0",
-  "spare_x3y3_dff_0", "spare_x3y3_tiehi_0", "spare_x3y4_buf_0", "spare_x3y4_dff_0",
-  "spare_x3y4_inv_0", "spare_x3y4_inv_1", "spare_x3y4_oai21_0", "spare_x3y4_tiehi_0",
-  "spare_x4y3_buf_0", "spare_x4y5_buf_0", "spare_x5y2_buf_0", "spare_x5y3_buf_0",
-  "spare_x5y6_buf_0", "spare_x6y3_buf_0"
-]
-reason = "the fix connects these spare cells, which stand in their places in the base"
