@@ -694,9 +694,11 @@ Item                           Figure
 Spares connected               18 of 857: 2 flip-flops, 1 OAI21, 2 inverters, 10 buffers and
                                3 tie-high cells, in 11 islands
 Pins connected                 53
-Nets routed again              49, against a goal of at most 192 (twice the 96 nets that the
-                               first cut touched)
-Cells added, moved or removed  none
+Nets touched                   49
+Nets routed again              88 by the frozen check (``record run a8c9bda``), against a goal
+                               of at most 192 (twice the 96 nets that the first cut touched)
+Cells added, moved or removed  none; the frozen check's ``cells_added`` counts the 3 tie-high
+                               spares, which had no connection before
 ============================== ==============================================================
 
 The spares that the fix uses are listed in the spare check's list

@@ -48,3 +48,4 @@ re-spin layout 4 (888ed3f),routed,0.097,0.000,0.058,,,
 record run 04cfb44,routed,0.097,0.000,0.058,,0,1203530
 release run 54a8965,routed,0.097,0.000,0.058,,0,1203530
 record run a8c9bda (release 1.4 fix),routed,0.098,0.000,0.058,,0,1203530
+release run 9f0945b (release 1.4 fix),routed,0.098,0.000,0.058,,0,1203530

@@ -675,3 +675,67 @@ replays, the spare check and reach, and the checksum proof. ``make handoff`` wro
 from the routed layout, the spare map among them, equal to ``doc/spare_map.csv``, and ``make
 handoff-check`` read them all back: 69 pins in each timing view, all three SPEF read, each mode's
 constraints read with its clocks, and no unread SPEF or SDC entry. The whole run took 88 minutes.
+
+Record run a8c9bda (release 1.4)
+--------------------------------
+
+Release 1.4 signs off two levels again: ``courser_chip``, release 1.3 as it stands, whose record
+rows are those of ``record run 04cfb44``, and ``courser_chip_eco``, the metal-only fix on its
+routed database. The fix level's rows come from ``signoff run signoff/courser_chip_eco.toml
+--record`` with every check but mutants, coverage, gatesim, DRC and LVS, at commit a8c9bda on the
+routed DEF 5c872f811e62 (``record run a8c9bda``). Its frozen check failed on an exception list
+that named no change, and its cell goal on a figure that counts the three tie-high spares; both
+were mended in the configuration and run again (``frozen run 9f0945b``). The record, the mutant
+draw and the own checks of the fix are in ``runs/metal_fix.rst``, section Sign-off of the fix.
+
+Release run 9f0945b (release 1.4)
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release``, ``make handoff`` and ``make handoff-check`` ran in a
+fresh clone of commit 9f0945b with an empty ``build/`` and an empty ``HOME`` (``release run
+9f0945b``). A first such run, of 5b3986b, was stopped by hand during the base layout's routing,
+since that commit lacked the fix level's record rows. ``make signoff`` built release 1.3's routed
+DEF byte for byte (c7ac6ecf5cd4) and the fix's DEF of ``record run a8c9bda`` (5c872f811e62), and
+ended for each level::
+
+    PASS  bench        16 of 16 items passed, 174 s
+    PASS  coverage     3 of 3 items passed, 254 s
+    FAIL  mutants      1 of 2 items passed, 1867 s
+    PASS  gatesim      22 of 22 items passed, 2064 s
+    PASS  drc          3 of 3 items passed, 2079 s
+    PASS  lvs          25 of 25 items passed, 2142 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL courser_chip (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels
+
+    PASS  bench        17 of 17 items passed, 193 s
+            note: the runs took 64 s in all; over 40 s makes gatesim and mutants slow
+    PASS  slack        78 of 78 items passed, 308 s
+    PASS  frozen       11 of 11 items passed, 374 s
+    PASS  coverage     3 of 3 items passed, 398 s
+    FAIL  mutants      1 of 2 items passed, 1912 s
+    PASS  gatesim      24 of 24 items passed, 2320 s
+    PASS  lvs          25 of 25 items passed, 2591 s
+    PASS  drc          3 of 3 items passed, 2677 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: not counted: 987 markers inside black boxes, where a bond pad meets its I/O cell (...)
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 280 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=66.285 period_ns=8.474 setup_slack_ns=0.098158 hold_slack_ns=0.058393 ...
+    SIGNOFF FAIL courser_chip_eco (not signed off): 30 passed; failed: mutants; not applicable: lock, rebuilt, levels
+
+Both mutant draws failed as their 'tool:' rows say (25 of 30 with the same five survivors; 17 of
+20 and 15 of 20 in control logic), since a release allows nothing open. Coverage is 99.7% of lines
+and 99.0% of branches on both levels. The fix's three planted faults were each caught by the run
+that they aim at, ``bist_busy`` among them with ``STATUS`` 0x0002. Every own check of both
+layouts passed after them (``own-checks: every check passed`` and ``own-checks-eco: every check
+passed``) with the figures of ``record run 04cfb44`` and of ``own-check run 9f0945b``: on the fix's
+layout the capture against release 1.3's routed netlist (900 patterns, no mismatch outside the
+fix's 18 registers), the four-state run, drop in the three workloads, grid current, clock
+arrivals, gate enables, pinout, both tester replays (147 of 147 and 9,531 of 9,531 bits), the
+spare check (22 rules, 18 spares in use), the spare reach, the checksum proof on the patched
+decoder, and both reset sweeps with no failing point (2,496 and 2,095 points). The ``make
+signoff`` target failed, as it must while a sign-off fails. ``make handoff`` wrote every view
+from the fix's layout and ``make handoff-check`` read them all back: 69 pins in each timing
+view, all three SPEF read, each mode's constraints read with its clocks, and no unread SPEF or SDC
+entry. The whole run took 165 minutes.
