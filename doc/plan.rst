@@ -702,5 +702,5 @@ Cells added, moved or removed  none; the frozen check's ``cells_added`` counts t
 ============================== ==============================================================
 
 The spares that the fix uses are listed in the spare check's list
-(``build/eco/cut/spares_used.txt``), which exempts them from the tie,
-open-output, reset and chain-link rules. A later fix takes its spares from the others.
+(``build/eco/cut/spares_used.txt``), which exempts them from the tie, open-output, reset and
+chain-link rules. A later fix takes its spares from the others.

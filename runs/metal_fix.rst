@@ -123,7 +123,8 @@ the patched sources (``mutant run 5b3986b``, 450 s)::
     FAIL  mutants      1 of 2 items passed, 450 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
 
-The draw over all modules keeps release 1.3's five survivors (4, 9, 10, 21 and 22), and
+The draw over all modules keeps release 1.3's five survivors (numbered 4, 9, 10, 21 and 22 in
+this draw), and
 ``signoff/pending`` lists it as a 'tool:' row for this level as for ``courser_chip``. The control
 draw passes with 15 of 20 (bar 14). One of its five survivors, 99, is in the fix: ``!test_mode``
 stuck at 1 in ``table_seen_n & !test_mode``, which makes the table port's registers take
@@ -145,3 +146,15 @@ goal bounds ``cells_added`` by those three, and a run of ``--only frozen,goals``
 configuration (``frozen run 9f0945b``) passed frozen with 11 of 11 items, ``cells_added`` 3 (at
 most 3) and ``nets_rerouted`` 88 (at most 192). The connections touch 49 nets, and the frozen check
 counts 88 routed again; the other 39 were not listed here.
+
+``make own-checks-eco`` then ran on the same build, with the record run's parasitics, at the
+content of commit 9f0945b (``own-check run 9f0945b``) and ended ``own-checks-eco: every check
+passed``: floorplan (53.9% and 61.8%), chains (1,190 to 1,191 flops, 3 lockup latches) and shift,
+capture against release 1.3's routed netlist (900 patterns, no mismatch; 630 captured bits of the
+fix's 18 changed registers take the reference bit), the four-state run (0 of 26,527), drop
+(0.395% and 0.416% functional, 0.493% and 0.520% at 1.25 times, 0.312% typical and 0.318% slow in
+BIST group 3), grid current, clock arrivals (clk skew 0.440 ns, SRAM leads 0.371 to 0.493 ns),
+gate enables (worst setup +0.510 ns, hold +0.325 ns), pinout, both tester replays (147 of 147 and
+9,531 of 9,531 bits), the spare check (22 rules, 18 spares in use), the spare reach (worst 158.5
+um), the checksum proof on the patched decoder, and both reset sweeps (0 failing of 2,496 and of
+2,095 points).
